@@ -22,7 +22,8 @@ $(REVB_LAYOUT)/5_3_eco.odb: $(REVB_START_DB) $(REVB_START_DB:.odb=.spef) $(BUILD
                             flow/eco_revb.tcl flow/eco_route.tcl $(CORNER_TCL) $(SDC_FILES)
 	@mkdir -p $(REVB_LAYOUT)/logs
 	FLOW_BUILD=$(REVB_LAYOUT) START_DB=$(REVB_START_DB) SYNTH_NETLIST=$(BUILD_REVB)/1_synth.v \
-	  $(RUN_OPENROAD) -log $(REVB_LAYOUT)/logs/5_3_eco.log flow/eco_revb.tcl
+	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(REVB_LAYOUT)/logs/5_3_eco.log flow/eco_revb.tcl
 
 # ---------------------------------------------------------------------------
 # Final database and GDS

@@ -165,20 +165,19 @@ puts "After $swapped flavour swaps ($hold_swaps for hold): $in_place"
 report_corner_timing "routed, extracted, after the swaps in place" $timing
 
 # Repair with new cells routes its nets beside the held wiring of the rest
-# (eco_route.tcl) and runs only when asked (ECO_ROUTE=1). In run a3 it
-# closed the hold miss, but its one round left 74 markers that sign-off's
-# routing check found (corner spacing against held wires, which the router
-# did not judge), and the router's own check over the box of the rerouted
-# nets grew past the machine's 47 GB. Until that check runs in tiles, the
-# chain keeps the detailed router's clean wiring and repairs in place.
-set route_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
+# (eco_route.tcl), whose rounds end with the router's own check on the
+# coarse grid that sign-off's routing check uses. Its first form, without
+# that check, left 74 markers against held wires in run a3 that sign-off
+# found; with it, run a4's repair routed 641 nets with 0 markers. ECO_ROUTE=0
+# keeps the stage to the swaps in place.
+set route_repair [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 if {![eco_needed] || !$route_repair} {
   set channel [open $summary w]
   puts $channel "before: $before"
   puts $channel "flavour swaps in place: $swapped ($hold_swaps for hold), no net rerouted"
   puts $channel "after the swaps: $in_place"
   if {[eco_needed]} {
-    puts $channel "still open: repair with new cells and routing is not run (ECO_ROUTE unset)"
+    puts $channel "still open: repair with new cells and routing is not run (ECO_ROUTE=0)"
   }
   close $channel
   write_db $build_dir/5_3_eco.odb
@@ -192,6 +191,77 @@ if {![eco_needed] || !$route_repair} {
 # Fill comes out so that new and resized cells find room. The resizer
 # removes the wiring of each net that it changes.
 remove_fillers
+
+# Slew on extracted wiring. repair_design judges the nets that it changes on
+# placement estimates, and in run a3's routed repair it found 4 of the 36
+# slew misses: 35 are scan-enable pins at FF, at the far ends of nets that a
+# BUFx24 drives to 60 to 85 loads, where the wire's resistance, not the
+# driver, makes the slew (0.02 ns at the driver, 0.335 ns at the far pin;
+# the FF view's pin capacitance is a quarter above the SS one's). So each
+# net with pins over the limit less the margin, on the extracted
+# parasitics, gets one buffer that drives those pins from their centroid
+# (from halfway to the driver where they are all its loads). Clock nets
+# are left alone: the tree is frozen.
+proc split_slew_loads {margin} {
+  set limit [expr {320.0 * (100 - $margin) / 100}]
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_max_transition 1e6 [current_design]
+  set by_net [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[string match clknet* $net_name] || [string match */CLK $name] || ($driver ne "" &&
+        ([string match ICG* [get_property [$driver instance] ref_name]] || [string match clkbuf* [get_full_name [$driver instance]]]))} {
+      continue
+    }
+    dict set by_net $net_name $name 1
+  }
+  set added 0
+  set index 0
+  foreach net_name [lsort [dict keys $by_net]] {
+    set loads [dict keys [dict get $by_net $net_name]]
+    set x 0.0
+    set y 0.0
+    foreach name $loads {
+      set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set all [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+    if {[llength $all] == [llength $loads]} {
+      set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+      if {[llength $driver] == 1} {
+        set dbox [[sta::sta_to_db_inst [$driver instance]] getBBox]
+        set x [expr {($x + ([$dbox xMin] + [$dbox xMax]) / 2.0) / 2.0}]
+        set y [expr {($y + ([$dbox yMin] + [$dbox yMax]) / 2.0) / 2.0}]
+      }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set cell [expr {[llength $loads] <= 4 ? "BUFx2_ASAP7_75t_L" : [llength $loads] <= 16 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+    insert_buffer -net $net_name -load_pins [get_pins $loads] -buffer_cell $cell \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    puts "Slew split: $net_name, [llength $loads] loads to eco_slew_$index ($cell)"
+    incr index
+    incr added
+  }
+  puts "Slew split: $added buffers on [dict size $by_net] nets (limit [format %.1f $limit] ps)"
+  return $added
+}
 
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {
@@ -218,6 +288,7 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 read_routed_spef $build_dir/5_2_route.spef [dict keys $timing_corners]
 global_route -start_incremental
+split_slew_loads $design_margin
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_setup
 repair_hold

@@ -200,8 +200,9 @@ proc eco_read_markers {violation_file {routed {}}} {
   set nets       [dict create]
   set marker     0
   set keep       [dict create]
+  # Reports escape brackets in names; the comparison drops the escapes.
   foreach name $routed {
-    dict set keep $name 1
+    dict set keep [string map {\\ {}} $name] 1
   }
   if {[file exists $violation_file]} {
     set channel [open $violation_file]
@@ -217,7 +218,7 @@ proc eco_read_markers {violation_file {routed {}}} {
         set names [lmap {match name} [regexp -all -inline {net:(\S+)} $line] { set name }]
         set counted [expr {![llength $routed]}]
         foreach name $names {
-          if {[dict exists $keep $name]} {
+          if {[dict exists $keep [string map {\\ {}} $name]]} {
             set counted 1
           }
         }
@@ -237,13 +238,18 @@ proc eco_read_markers {violation_file {routed {}}} {
   return [list $violations [dict keys $nets]]
 }
 
-# Tiles of 20 um, as DBU boxes, that the wiring of the named nets touches.
-# The router's check over one box of run a3's rerouted nets grew past
-# 47 GB; a 20 um box took 26 s and little memory.
+# Tiles of 60 um, as DBU boxes, that the wiring of the named nets touches.
+# The router's check over one box of run a3's rerouted nets, on the
+# routing grid of 0.57 um cells, grew past 47 GB. On a grid of 2.428 um
+# cells (the one that sign-off's routing check sets) a 60 um box of run
+# a3's final database took 25 to 33 s and 7.9 GB.
+set eco_check_tile_um  60
+set eco_check_gcell    2428
+
 proc eco_wired_tiles {names} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set step  [expr {20 * $dbu}]
+  set step  [expr {$::eco_check_tile_um * $dbu}]
   set grow  $dbu
   set die   [$block getDieArea]
   set tiles [dict create]
@@ -268,6 +274,72 @@ proc eco_wired_tiles {names} {
       [expr {min([$die xMax], ($tx + 1) * $step)}] [expr {min([$die yMax], ($ty + 1) * $step)}]]
   }
   return $boxes
+}
+
+# Uniform grid lines as {origin count step}; the stage fails on any other.
+proc eco_grid_pattern {lines} {
+  set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
+  for {set i 1} {$i < [llength $lines]} {incr i} {
+    if {[lindex $lines $i] - [lindex $lines [expr {$i - 1}]] != $step} {
+      error "the routing grid is not uniform at line $i"
+    }
+  }
+  return [list [lindex $lines 0] [llength $lines] $step]
+}
+
+proc eco_set_grid {grid xpattern ypattern} {
+  $grid resetGrid
+  $grid addGridPatternX {*}$xpattern
+  $grid addGridPatternY {*}$ypattern
+}
+
+# The router's check over the tiles of the named nets, on the coarse grid;
+# the routing grid is put back afterwards, and the stage fails unless it is
+# line for line what it was. Returns {markers {net names}}.
+proc eco_check {check_file names} {
+  set block [ord::get_db_block]
+  set grid  [$block getGCellGrid]
+  set xs    [$grid getGridX]
+  set ys    [$grid getGridY]
+  set xpattern [eco_grid_pattern $xs]
+  set ypattern [eco_grid_pattern $ys]
+  set die   [$block getDieArea]
+  set step  $::eco_check_gcell
+  set markers 0
+  set found   {}
+  set tiles   [eco_wired_tiles $names]
+  eco_set_grid $grid [list [$die xMin] [expr {[$die dx] / $step}] $step] \
+    [list [$die yMin] [expr {[$die dy] / $step}] $step]
+  set failed [catch {
+    foreach box $tiles {
+      file delete $check_file
+      drt::check_drc -output_file $check_file -box $box
+      lassign [eco_read_markers $check_file $names] count check_names
+      if {$count} {
+        file copy -force $check_file [file rootname $check_file]_[join $box _].rpt
+      }
+      incr markers $count
+      set found [concat $found $check_names]
+    }
+  } message]
+  eco_set_grid $grid $xpattern $ypattern
+  if {[$grid getGridX] ne $xs || [$grid getGridY] ne $ys} {
+    error "the routing grid did not come back as it was"
+  }
+  if {$failed} {
+    error "routing check: $message"
+  }
+  return [list $markers [lsort -unique $found] [llength $tiles]]
+}
+
+# A net named in a router report, as the database names it.
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
 }
 
 # Routes the nets without wiring. changed: the cells that the ECO added,
@@ -359,20 +431,15 @@ proc eco_route {violation_file antenna_file changed {rounds 4}} {
     eco_unhold
 
     # The router's own check over the nets routed in this round.
-    set tiles [eco_wired_tiles $to_route]
     set check_markers 0
+    set tiles 0
     if {$router_markers >= 0} {
-      foreach box $tiles {
-        file delete $check_file
-        drt::check_drc -output_file $check_file -box $box
-        lassign [eco_read_markers $check_file $to_route] markers check_names
-        incr check_markers $markers
-        set names [concat $names $check_names]
-      }
+      lassign [eco_check $check_file $to_route] check_markers check_names tiles
+      set names [concat $names $check_names]
     }
     set names [lsort -unique $names]
     lappend history [list $round [llength $to_route] $router_markers $check_markers]
-    puts "ECO routing round $round: router $router_markers markers, check $check_markers markers in [llength $tiles] tiles"
+    puts "ECO routing round $round: router $router_markers markers, check $check_markers markers in $tiles tiles"
     if {$router_markers == 0 && $check_markers == 0} {
       break
     }
@@ -381,7 +448,7 @@ proc eco_route {violation_file antenna_file changed {rounds 4}} {
     }
     set freed 0
     foreach name $names {
-      set net [$block findNet $name]
+      set net [eco_find_net $name]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr freed
