@@ -19,7 +19,7 @@ ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(REVB_LAYOUT)))
 # Detailed routing waits inside the stage until the machine has the memory
 # for it.
 $(REVB_LAYOUT)/5_3_eco.odb: $(REVB_START_DB) $(REVB_START_DB:.odb=.spef) $(BUILD_REVB)/1_synth.v \
-                            flow/eco_revb.tcl flow/eco_route.tcl $(CORNER_TCL) $(SDC_FILES)
+                            flow/eco_revb.tcl flow/eco_route.tcl flow/eco_check.tcl $(CORNER_TCL) $(SDC_FILES)
 	@mkdir -p $(REVB_LAYOUT)/logs
 	FLOW_BUILD=$(REVB_LAYOUT) START_DB=$(REVB_START_DB) SYNTH_NETLIST=$(BUILD_REVB)/1_synth.v \
 	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \

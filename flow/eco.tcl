@@ -111,6 +111,64 @@ proc repair_setup_in_place {} {
   sta::worst_slack_cmd max
 }
 
+# Input pins of data nets over a slew limit (ps) at any corner, on the
+# parasitics in hand. Clock nets are left out: the tree is frozen.
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_max_transition 1e6 [current_design]
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[string match clknet* $net_name] || [string match */CLK $name] || ($driver ne "" &&
+        ([string match ICG* [get_property [$driver instance] ref_name]] || [string match clkbuf* [get_full_name [$driver instance]]]))} {
+      continue
+    }
+    lappend found $name
+  }
+  return [lsort -unique $found]
+}
+
+# Slew in place: the driver of a pin over the limit takes its SLVT twin,
+# which keeps footprint and wiring (run a3: 321.8 ps at SS at a queue
+# clock-gate enable that an AND3x1 drives over 24 fF of wire).
+proc repair_slew_in_place {} {
+  set swaps 0
+  set drivers [dict create]
+  foreach name [slew_violators 320.0] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name [$driver instance]] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [$inst getMaster]
+    if {![string match *_L [$master getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set faster [twin $master SL]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $faster
+    puts "Slew in place: $name from [$master getName] to [$faster getName]"
+    incr swaps
+  }
+  return $swaps
+}
+
 proc repair_hold_in_place {reserve} {
   set swaps 0
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
@@ -154,6 +212,7 @@ if {[sta::worst_slack_scene $slow_scene max] < 0 || [restart_slack] < $restart_n
   repair_setup_in_place
 }
 set hold_swaps [repair_hold_in_place $hold_setup_reserve]
+set slew_swaps [repair_slew_in_place]
 set swapped 0
 foreach inst [$block getInsts] {
   if {[dict get $masters_in_place [$inst getName]] ne [[$inst getMaster] getName]} {
@@ -161,23 +220,24 @@ foreach inst [$block getInsts] {
   }
 }
 set in_place [eco_figures]
-puts "After $swapped flavour swaps ($hold_swaps for hold): $in_place"
+puts "After $swapped flavour swaps ($hold_swaps for hold, $slew_swaps for slew): $in_place"
 report_corner_timing "routed, extracted, after the swaps in place" $timing
 
-# Repair with new cells routes its nets beside the held wiring of the rest
-# (eco_route.tcl), whose rounds end with the router's own check on the
-# coarse grid that sign-off's routing check uses. Its first form, without
-# that check, left 74 markers against held wires in run a3 that sign-off
-# found; with it, run a4's repair routed 641 nets with 0 markers. ECO_ROUTE=0
-# keeps the stage to the swaps in place.
-set route_repair [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
+# Repair with new cells routes its nets incrementally, every unchanged net
+# keeping its wiring (eco_route.tcl), and a session of its own then runs the
+# router's check over their tiles on the coarse grid that sign-off's
+# routing check uses. It runs only with ECO_ROUTE=1: on run a3's routed
+# database it stopped with DRT-1231 (no access point) on two scan-enable
+# pins in every attempt of run a5 (runs/a4_routed_eco.rst), so the chain
+# keeps the swaps in place.
+set route_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 if {![eco_needed] || !$route_repair} {
   set channel [open $summary w]
   puts $channel "before: $before"
-  puts $channel "flavour swaps in place: $swapped ($hold_swaps for hold), no net rerouted"
+  puts $channel "flavour swaps in place: $swapped ($hold_swaps for hold, $slew_swaps for slew), no net rerouted"
   puts $channel "after the swaps: $in_place"
   if {[eco_needed]} {
-    puts $channel "still open: repair with new cells and routing is not run (ECO_ROUTE=0)"
+    puts $channel "still open: repair with new cells and routing is not run (ECO_ROUTE unset)"
   }
   close $channel
   write_db $build_dir/5_3_eco.odb
@@ -204,28 +264,13 @@ remove_fillers
 # are left alone: the tree is frozen.
 proc split_slew_loads {margin} {
   set limit [expr {320.0 * (100 - $margin) / 100}]
-  set_max_transition $limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 4
-  set text [sta::redirect_string_end]
-  set_max_transition 1e6 [current_design]
   set by_net [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+  foreach name [slew_violators $limit] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} {
       continue
     }
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    set net_name [get_full_name $net]
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[string match clknet* $net_name] || [string match */CLK $name] || ($driver ne "" &&
-        ([string match ICG* [get_property [$driver instance] ref_name]] || [string match clkbuf* [get_full_name [$driver instance]]]))} {
-      continue
-    }
-    dict set by_net $net_name $name 1
+    dict set by_net [get_full_name [get_nets -of_objects $pin]] $name 1
   }
   set added 0
   set index 0
@@ -337,6 +382,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Pins that moved to another net, for the routing's halo.
+eco_note_moved_pins $pins_before
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 puts "ECO changed or added [dict size $changed] cells, $rerouted nets to route"
 
@@ -352,7 +399,7 @@ set channel [open $summary w]
 puts $channel "before: $before"
 puts $channel "cells added or resized: [dict size $changed]"
 puts $channel "nets changed: $rerouted; [dict get $routed near] nets beside changed cells routed again"
-puts $channel "routing rounds (round, nets routed, router markers, check markers): [dict get $routed history]"
+puts $channel "routing: [dict get $routed kept] nets kept their wiring, [dict get $routed routed] routed; router [dict get $routed router] markers, check [dict get $routed check] markers in [dict get $routed tiles] tiles"
 puts $channel "detailed routing: $route_time s, $violations violations"
 puts $channel "after: see 6_final_timing.rpt (extracted in the final stage)"
 close $channel

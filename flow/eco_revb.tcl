@@ -750,6 +750,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Pins that moved to another net, for the routing's halo.
+eco_note_moved_pins $pins_before
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_revb_congestion.rpt
 
 # ---------------------------------------------------------------------------
@@ -791,7 +793,7 @@ foreach inst $spares {
 note "Cells moved: [llength $moved] [join $moved]"
 note "Cells added and moved: $counted of $cell_limit"
 note "Nets changed: [llength [lsort -unique $rerouted]]; [dict get $routed near] nets beside changed cells routed again"
-note "Routing rounds (round, nets routed, router markers, check markers): [dict get $routed history]"
+note "Routing: [dict get $routed kept] nets kept their wiring, [dict get $routed routed] routed; router [dict get $routed router] markers, check [dict get $routed check] markers in [dict get $routed tiles] tiles"
 note "Detailed routing: $route_time s, $violations violations"
 note "Stage time [expr {[clock seconds] - $stage_start}] s"
 

@@ -5,25 +5,32 @@
 # incremental global router has ended and so renewed the route guides of
 # every changed net, whose wiring is gone.
 #
-# The router assigns tracks to every net that has guides, wired or not, and
-# moves wires it may rip up. Kept wiring beside new tracks gave run a1's
-# first ECO 950,661 markers at 37 GB; with the guides of wired nets cleared,
-# its guide processing grew past 35 GB before routing a net (run a2's
-# timing ECO, twice, and the first revision B trial). So every net that
-# keeps its wiring is held as a special net for the router's session: a
-# special wire with the same shapes stands in for its wiring, which is
-# detached meanwhile, and its guides are put aside. The router then sees
-# those shapes as fixed metal and routes only the rest. Afterwards each held
-# net gets its own wiring and guides back, and the stage fails unless every
-# held wire is shape for shape what it was.
+# The installed detailed router routes incrementally when the database
+# holds wiring: in its first three iterations it takes every wired net as
+# it stands and routes only the nets without wiring, then repairs its
+# markers as usual, where it may rip up any net beside one. So every
+# unchanged net keeps its wiring as a regular net, which the router judges
+# in every rule. (Run a3's first routed repair and run a4's held every other
+# net as a special net instead; the router did not judge corner spacing and
+# end-of-line rules against those, and sign-off's routing check found 74
+# and 366 markers between rerouted and held wires.)
 #
-# Nets whose shapes on M1 to M3 lie over or beside a changed cell are not
-# held, since their wires may block the new pins: they are routed again from
-# their guides. Each round of routing ends with a check of its own (see
-# eco_route), and the nets that its markers name are routed again in the
-# next round, up to four rounds.
+# Nets whose shapes on M1 to M3 lie over or beside a changed cell, or beside
+# a pin that the ECO moved to another net, lose their wiring too, since
+# their wires may block the pins' access. After routing, a
+# session of its own (eco_check.tcl) checks the tiles of the routed nets
+# with the router's own check: in the routing session that check reads the
+# router's copy of the design, which in run a4 still held the special nets,
+# and found none of the markers that a fresh session found.
 
+set eco_route_dir [file dirname [file normalize [info script]]]
 set eco_halo_um 0.5
+# Nets of more pins keep their wiring even beside a change: run a5's
+# attempts with them freed stopped with DRT-1231 (no access point) on
+# scan-enable pins of nets that only lay beside a change (85 loads each).
+set eco_near_max_pins 8
+# Pins ({cell/pin}) that the ECO moved to another net; set by the caller.
+set eco_moved_pins {}
 
 proc eco_fill {} {
   set fill_cells {}
@@ -65,24 +72,38 @@ proc eco_wire_shapes {wire} {
   return $shapes
 }
 
-proc eco_signature {shapes} {
-  return [lmap shape $shapes { lrange $shape 1 end }]
-}
-
 # Buckets of 2 um that the halo boxes of the changed cells touch.
-proc eco_halo_buckets {changed} {
+proc eco_halo_buckets {changed {halo_um 0}} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
-  set halo   [expr {round($::eco_halo_um * $dbu)}]
+  set halo   [expr {round(($halo_um > 0 ? $halo_um : $::eco_halo_um) * $dbu)}]
   set step   [expr {2 * $dbu}]
   set boxes  {}
   set bucket [dict create]
+  # The changed cells, and the pins that moved to another net: run a5's
+  # first routing stopped with DRT-1231 (no access point) on scan-enable
+  # pins that the slew split had moved to a new net, where the wiring of
+  # other nets over them had been kept. (A halo around every pin of every
+  # net without wiring freed 15,844 nets, and that routing took over half
+  # an hour an iteration; it was stopped.)
+  set areas {}
   foreach name $changed {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
+    if {$inst ne "NULL"} {
+      lappend areas [$inst getBBox]
     }
-    set box [$inst getBBox]
+  }
+  foreach pin $::eco_moved_pins {
+    set cut [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$cut - 1}]]
+    set pin_name  [string range $pin [expr {$cut + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "moved pin $pin: no cell $inst_name"
+    }
+    lappend areas [[$inst findITerm $pin_name] getBBox]
+  }
+  foreach box $areas {
     set x0 [expr {[$box xMin] - $halo}]
     set y0 [expr {[$box yMin] - $halo}]
     set x1 [expr {[$box xMax] + $halo}]
@@ -121,72 +142,6 @@ proc eco_near_changed {shapes halo} {
     }
   }
   return 0
-}
-
-proc eco_save_guides {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  return $guides
-}
-
-proc eco_restore_guides {net guides} {
-  $net clearGuides
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested
-    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-  }
-}
-
-# Holds a wired net: special wire of the same shapes, wiring detached,
-# guides put aside.
-proc eco_hold {net shapes} {
-  set name [$net getName]
-  dict set ::eco_guides $name [eco_save_guides $net]
-  dict set ::eco_signatures $name [eco_signature $shapes]
-  $net clearGuides
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    lassign $shape object is_via x y x0 y0 x1 y1
-    if {$is_via} {
-      odb::dbSBox_create $swire $object $x $y NONE
-    } else {
-      odb::dbSBox_create $swire $object $x0 $y0 $x1 $y1 NONE
-    }
-  }
-  set wire [$net getWire]
-  $wire detach
-  $net setSpecial
-  dict set ::eco_held $name $wire
-}
-
-# Ends the hold: each held net gets its wiring and guides back unchanged.
-proc eco_unhold {} {
-  set block [ord::get_db_block]
-  set changed 0
-  dict for {name wire} $::eco_held {
-    set net [$block findNet $name]
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      error "the router wired the held net $name"
-    }
-    $wire attach $net
-    if {[eco_signature [eco_wire_shapes $wire]] ne [dict get $::eco_signatures $name]} {
-      incr changed
-      puts "held net $name came back with other shapes"
-    }
-    eco_restore_guides $net [dict get $::eco_guides $name]
-  }
-  if {$changed} {
-    error "$changed held nets came back with other shapes"
-  }
-  set ::eco_held [dict create]
 }
 
 # Markers of a router report: {count {net names}}. With a list of routed
@@ -295,7 +250,7 @@ proc eco_set_grid {grid xpattern ypattern} {
 
 # The router's check over the tiles of the named nets, on the coarse grid;
 # the routing grid is put back afterwards, and the stage fails unless it is
-# line for line what it was. Returns {markers {net names}}.
+# line for line what it was. Returns {markers {net names} tiles}.
 proc eco_check {check_file names} {
   set block [ord::get_db_block]
   set grid  [$block getGCellGrid]
@@ -342,128 +297,148 @@ proc eco_find_net {name} {
   return $net
 }
 
-# Routes the nets without wiring. changed: the cells that the ECO added,
-# moved or resized. Returns a dict of figures.
-#
-# The router does not judge new wires against the held special wires in
-# every rule: run a3's first timing ECO, routed in one round, came out with
-# 74 corner-spacing, end-of-line and spacing markers in sign-off's routing
-# check, all between a rerouted net and a held one. So each round ends with
-# the router's own check (drt::check_drc) over the box of the nets routed
-# in it, once every net is regular again; the nets that its markers name
-# lose their wiring and are routed in the next round, beside the rest held.
-proc eco_route {violation_file antenna_file changed {rounds 4}} {
-  set block [ord::get_db_block]
-  set ::eco_held       [dict create]
-  set ::eco_guides     [dict create]
-  set ::eco_signatures [dict create]
-  eco_fill
+# The tiles of the named nets in a session of their own (eco_check.tcl).
+# Returns {markers {net names} tiles}.
+proc eco_check_fresh {check_file names} {
+  set base      [file rootname $check_file]
+  set database  ${base}.odb
+  set net_file  ${base}_nets.txt
+  set result    ${base}_result.txt
+  file delete $result
+  write_db $database
+  set channel [open $net_file w]
+  puts $channel [join $names \n]
+  close $channel
+  set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+  set ::env(ECO_CHECK_DB)     $database
+  set ::env(ECO_CHECK_NETS)   $net_file
+  set ::env(ECO_CHECK_REPORT) $check_file
+  set ::env(ECO_CHECK_RESULT) $result
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $threads \
+                -log ${base}.log [file join $::eco_route_dir eco_check.tcl] >@ stdout 2>@ stderr} message]} {
+    error "the routing check session failed: $message"
+  }
+  if {![file exists $result]} {
+    error "the routing check session wrote no result"
+  }
+  set channel [open $result]
+  set found [read $channel]
+  close $channel
+  file delete $database
+  if {[llength $found] != 3} {
+    error "the routing check result cannot be read: $found"
+  }
+  return $found
+}
 
-  # Round 1 also routes the nets beside the changed cells.
-  set halo [eco_halo_buckets $changed]
-  set near 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" &&
-        [eco_near_changed [eco_wire_shapes [$net getWire]] $halo]} {
-      odb::dbWire_destroy [$net getWire]
-      incr near
+# Sets ::eco_moved_pins from a dict of each net's pins ({cell/pin}, as
+# listed before the ECO): the pins that are on another net now.
+proc eco_note_moved_pins {pins_before} {
+  set ::eco_moved_pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set old [expr {[dict exists $pins_before [$net getName]] ? [dict get $pins_before [$net getName]] : {}}]
+    foreach iterm [$net getITerms] {
+      set pin [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+      if {$pin ni $old} {
+        lappend ::eco_moved_pins $pin
+      }
     }
   }
+  puts "ECO: [llength $::eco_moved_pins] pins on another net than before"
+}
+
+# Frees the wiring of the nets whose M1 to M3 shapes lie within the halo of
+# a changed cell or of a moved pin. Returns their names.
+proc eco_free_near {changed {halo_um 0}} {
+  set block [ord::get_db_block]
+  set halo  [eco_halo_buckets $changed $halo_um]
+  set freed {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" &&
+        [llength [$net getITerms]] <= $::eco_near_max_pins &&
+        [eco_near_changed [eco_wire_shapes [$net getWire]] $halo]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend freed [$net getName]
+    }
+  }
+  return $freed
+}
+
+# Routes the nets without wiring. changed: the cells that the ECO added,
+# moved or resized. Returns a dict of figures. The stage stops with an
+# error where markers remain (the caller writes its database aside).
+proc eco_route {violation_file antenna_file changed} {
+  set block [ord::get_db_block]
+  eco_fill
+
+  set near [llength [eco_free_near $changed]]
   puts "ECO routing: $near nets beside changed cells lose their wiring"
 
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_clock_layer-$::max_routing_layer
-  set start   [clock seconds]
-  set routed  0
-  set history {}
-  set check_file [file rootname $violation_file]_check.rpt
-  for {set round 1} {1} {incr round} {
-    # Hold every wired net; list the nets to route.
-    set to_route {}
-    set unguided {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        eco_hold $net [eco_wire_shapes $wire]
-        continue
-      }
-      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-      if {$pins > 1} {
-        lappend to_route [$net getName]
-        if {[llength [$net getGuides]] == 0} {
-          lappend unguided [$net getName]
-        }
+  set start    [clock seconds]
+  set to_route {}
+  set unguided {}
+  set wired    0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      incr wired
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1} {
+      lappend to_route [$net getName]
+      if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
       }
     }
-    if {[llength $unguided]} {
-      error "[llength $unguided] nets to route have no route guide: [lrange $unguided 0 9]"
-    }
-    incr routed [llength $to_route]
-    puts "ECO routing round $round: [dict size $::eco_held] nets held, [llength $to_route] to route"
-
-    # The start database keeps the pin access points of its last routing.
-    # With them in place the router crashed while writing its new ones back
-    # (dbITerm::setAccessPoint, run a3's timing ECO), so they are removed
-    # and the router computes them again.
-    foreach ap [$block getAccessPoints] {
-      odb::dbAccessPoint_destroy $ap
-    }
-    foreach inst [$block getInsts] {
-      foreach iterm [$inst getITerms] {
-        $iterm clearPrefAccessPoints
-      }
-    }
-
-    file delete $violation_file
-    if {[catch {detailed_route -output_drc $violation_file -verbose 1} message]} {
-      if {![regexp {DRT-1231} $message]} {
-        error "detailed routing after the ECO, round $round: $message"
-      }
-      # A pin without access point: the nets named lose their wiring too.
-      set names [lmap {match name} [regexp -all -inline {net ([^ ]+)} $message] { set name }]
-      set router_markers -1
-    } else {
-      lassign [eco_read_markers $violation_file] router_markers names
-    }
-    eco_unhold
-
-    # The router's own check over the nets routed in this round.
-    set check_markers 0
-    set tiles 0
-    if {$router_markers >= 0} {
-      lassign [eco_check $check_file $to_route] check_markers check_names tiles
-      set names [concat $names $check_names]
-    }
-    set names [lsort -unique $names]
-    lappend history [list $round [llength $to_route] $router_markers $check_markers]
-    puts "ECO routing round $round: router $router_markers markers, check $check_markers markers in $tiles tiles"
-    if {$router_markers == 0 && $check_markers == 0} {
-      break
-    }
-    if {$round >= $rounds} {
-      break
-    }
-    set freed 0
-    foreach name $names {
-      set net [eco_find_net $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
-    if {$freed == 0} {
-      error "round $round left markers on no net that can be routed again: [lrange $names 0 9]"
-    }
-    puts "ECO routing round $round: $freed nets named by markers lose their wiring"
   }
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets to route have no route guide: [lrange $unguided 0 9]"
+  }
+  puts "ECO routing: $wired nets keep their wiring, [llength $to_route] to route"
+
+  # The start database keeps the pin access points of its last routing,
+  # which the kept wiring uses. With the nets held as special nets the
+  # router crashed while writing its new ones back (dbITerm::setAccessPoint,
+  # run a3's timing ECO), so they were removed; with the wiring kept as it
+  # is, removing them left pins without access point (DRT-1231, run a5's
+  # first two attempts), so they stay.
+
+  # A pin without access point (DRT-1231) frees the wiring within 1 um of
+  # it, and the router runs again, at most twice.
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $violation_file
+    if {![catch {detailed_route -output_drc $violation_file -verbose 1} message]} {
+      break
+    }
+    if {$attempt > 2 || ![regexp {DRT-1231} $message]} {
+      error "detailed routing after the ECO: $message"
+    }
+    set freed [eco_free_near $changed [expr {2 * $attempt * $::eco_halo_um}]]
+    incr near [llength $freed]
+    set to_route [concat $to_route $freed]
+    puts "ECO routing: attempt $attempt stopped on a pin without access point; [llength $freed] more nets lose their wiring"
+  }
+  lassign [eco_read_markers $violation_file] router_markers names
   set seconds [expr {[clock seconds] - $start}]
+  puts "ECO routing: router $router_markers markers in $seconds s"
+
+  set check_file [file rootname $violation_file]_check.rpt
+  lassign [eco_check_fresh $check_file $to_route] check_markers check_names tiles
+  puts "ECO routing: check $check_markers markers on routed nets in $tiles tiles"
   check_antennas -report_file $antenna_file
   if {![design_is_routed]} {
     error "nets are left unrouted after the ECO"
   }
-  return [dict create near $near routed $routed rounds $round seconds $seconds \
-            violations [expr {max($router_markers, 0) + $check_markers}] history $history]
+  return [dict create near $near routed [llength $to_route] kept $wired seconds $seconds \
+            router $router_markers check $check_markers tiles $tiles \
+            violations [expr {$router_markers + $check_markers}] \
+            named [lsort -unique [concat $names $check_names]]]
 }
