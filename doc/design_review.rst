@@ -115,7 +115,8 @@ E13   clarification   Video behaviour on a dropout restart read two   Section 12
 
 A reading of run a1's layout and reports gave the findings below. Each
 names the run that answers it and its state. The records are
-runs/a2_closure.rst, runs/a3_closure.rst and runs/l6_two_skew_figures.rst.
+runs/a2_closure.rst, runs/a3_closure.rst, runs/a4_routed_eco.rst and
+runs/l6_two_skew_figures.rst.
 
 ====  ==============================================  ==============================================================  ========
 No.   Finding                                         Fix and measure                                                 State
@@ -126,15 +127,17 @@ L1    13,774 timing-repair buffers after the tree,    Chains ordered by clock le
 L2    Margin given away after placement               20 ps setup margin at the tree and global route, 60 ps on the   fixed
                                                       restart-controlled registers, 15 ps hold: restart endpoints
                                                       +62.8 ps extracted (run a2)
-L3    The post-route ECO lost the routed wiring       Routed repair now holds every other wire as a special net       open
-                                                      (eco_route.tcl): 162 nets routed in 567 s at 21 GB (run a3),
-                                                      but 74 sign-off routing markers against held wires; the
-                                                      check that closes each round runs in tiles, not yet run.
-                                                      repair_timing removed the wiring of cells it resized, so the
-                                                      stage leaves met setup alone (run a3)
-L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route: 1 pin over    open
-                                                      at SS in runs a2 and a3; run a3 has 35 scan-enable pins over
-                                                      at FF, which the repair's estimates did not show
+L3    The post-route ECO lost the routed wiring       Routed repair (eco_route.tcl) with a closing check in a         open
+                                                      session of its own: holding other nets as special nets left
+                                                      74 (run a3) and 366 (run a4) sign-off routing markers against
+                                                      them; incremental routing beside their regular wiring stopped
+                                                      on two pins without access point (DRT-1231) in every
+                                                      attempt of run a5. The chain repairs in place (run a6)
+L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     open
+                                                      in-place SLVT swap of the driver of each pin over the limit
+                                                      (run a6); 35 scan-enable pins at FF need new buffers: the
+                                                      slew split on extracted wiring closed them in run a4, whose
+                                                      routing failed sign-off
 L5    Shift-mode hold missed by 281.5 ps on the raw   Shift SDC's hold repair in a session of its own after each      fixed
       resets                                          repair; run a2's shift hold at SS is its func miss at a
                                                       scan input (-3.6 ps), the resets are met

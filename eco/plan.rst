@@ -94,13 +94,16 @@ chain list.
 =======================
 
 Only the nets whose pins changed are routed again, incrementally, with
-the nets whose wires lie over or beside a changed cell on M1 to M3
-(``flow/eco_route.tcl``). Every other net keeps its wiring: for the
-router's session it is held as a special net of the same shapes, so that
-the router neither moves it nor assigns it tracks, and afterwards the stage
-compares each held wire with what it was, shape for shape. Where markers
-remain, the held nets they name are routed again too, in up to three
-router passes. The routed database is extracted and timed at every corner
+the nets whose wires lie over or beside a changed cell or a moved pin on
+M1 to M3 (``flow/eco_route.tcl``). Every other net keeps its wiring as a
+regular net, which the detailed router's incremental mode leaves in place
+while it routes the nets without wiring; a session of its own then runs
+the router's check over the tiles of the routed nets
+(``flow/eco_check.tcl``). Holding the other nets as special nets instead
+left markers against them that sign-off found (runs a3 and a4), and the
+incremental form stopped on two pins without access point on revision A's
+timing repair (run a5, runs/a4_routed_eco.rst), so no revision B layout
+has been routed yet. The routed database is extracted and timed at every corner
 and mode.
 ``signoff/greenbrier_eco.toml`` holds revision B's sign-off: the same
 locked limits, a ``[frozen]`` table against revision A's final database

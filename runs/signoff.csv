@@ -10,7 +10,7 @@ greenbrier,exceptions,12
 greenbrier,hold_slack_ns,-0.001445
 greenbrier,max_delays_ns,1.111
 greenbrier,period_ns,1.111
-greenbrier,power_mw,59.125
+greenbrier,power_mw,59.1252
 greenbrier,setup_slack_ns,0.004431
 greenbrier,synth_cells,78169
 greenbrier,timed_endpoints,74646

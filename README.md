@@ -16,7 +16,9 @@ cyan, macros black. Grey cells lost their unit's name in flat synthesis.*
 ![Final layout of greenbrier, run a3](runs/final.png)
 
 *Final database of run a3 (revision A), same colours, fill and decap in
-grey.*
+grey. Run a6, revision A's current layout, is run a3's routed database
+with three cells swapped to their SLVT twins in place, so its picture is
+the same.*
 
 ## Revisions
 
@@ -36,23 +38,24 @@ of `build/greenbrier`, revision B's those of `build/revb`
 
 Each figure names the run that measured it (records in `runs/`). SRAM
 timing and power rest on the macro's typical-only view and are estimates.
-Revision A's figures are those of run a3 (flow of commit 9463cdb,
-runs/a3_closure.rst, sign-off at the commit that recorded
-`runs/signoff.csv`). Revision B has no layout yet, so it has function
-figures only (`make revb_function`, commit 2c29aed and later).
+Revision A's figures are those of run a6: run a3's routed database (flow
+of commit 9463cdb, runs/a3_closure.rst) through the in-place ECO stage of
+commit 2a68045 (runs/a4_routed_eco.rst), signed off at the commit that
+recorded `runs/signoff.csv`. Revision B has no layout yet, so it has
+function figures only (`make revb_function`, commit 2c29aed and later).
 
-| Target (specification) | Limit | Revision A, run a3 | Revision B | Source |
+| Target (specification) | Limit | Revision A, run a6 | Revision B | Source |
 |---|---|---|---|---|
 | Throughput, descriptors per 1,000 cycles | at least 937 | 937.5 | 937.5 | signoff bench |
 | Verdict latency, cycles | at most 8 | 6 | 6 | signoff bench |
 | Setup at SS, 1.111 ns, routed and extracted | 0 ps | +4.4 ps (TT +154.1, FF +210.4) | no layout | signoff slack |
 | Hold, func and shift modes | 0 ps | -1.4 ps at SS, 1 endpoint (`scan_in[2]`, open); TT and FF met | no layout | signoff slack |
 | Setup on restart-controlled loop endpoints | at least 50 ps | +72.5 ps | no layout | `make restart_slack` |
-| Slew (Liberty limit) | 320 ps | 1 pin over at SS (321.8 ps), 35 at FF (335.2 ps), open | no layout | signoff electrical |
+| Slew (Liberty limit) | 320 ps | met at SS and TT; 30 scan-enable pins over at FF (333.6 ps), open | no layout | signoff electrical |
 | Skew within clk_core | 80 ps | 69.9 ps SS, 54.8 TT, 46.7 FF | no layout | `make clock_report` |
 | Idle power over full load | at most 15% | 13.9% (2.512 of 18.109 mW, standard cells at TT) | no layout | `make idle_power` |
 | Static IR drop per rail | 3% | 1.43% (10.0 mV) | no layout | signoff ir |
-| Power on the workload | | 59.1 mW, of which macros 41.0 mW | no layout | signoff power |
+| Power on the workload | | 59.1 mW (macros 41.0 mW, read in run a3) | no layout | signoff power |
 | SLVT share of cells | at most 32% | 4.0% | no layout | `make design_figures` |
 | Cells | planned 50,000, ceiling 100,000 | 78,169 synthesized, 85,028 placed after routing (and 5,282 taps) | no layout | signoff size, final stage |
 | Utilization at 1.5:1 | 54% | 52.4% of a 225.774 x 150.390 um core | no layout | `make design_figures` |
@@ -65,15 +68,14 @@ figures only (`make revb_function`, commit 2c29aed and later).
 
 ## Status
 
-**Not signed off.** Revision A's sign-off (run a3) ends with 3 classes of
-miss, each listed in `signoff/pending` with its figure and cause: hold at
-SS by 1.4 ps on one scan input, 1 pin over the slew limit at SS and 35
-scan-enable pins over it at FF.
-The full sign-off run ended SIGNOFF FAIL, since the pending list still
-named run a1's misses when it judged; with the list renewed, `signoff run
---only slack,electrical` shows the misses above as open. The other 26
-checks pass, DRC, LVS, equivalence and gate-level simulation among them. Revision B has no layout
-and no sign-off. Release 1.0 has not been declared.
+**Not signed off.** Revision A's sign-off (run a6) ends SIGNOFF OPEN
+with 2 classes of miss, each listed in `signoff/pending` with its figure
+and cause: hold at SS by 1.4 ps on one scan input (func and shift modes)
+and 30 scan-enable pins over the slew limit at FF. Both need new cells
+after routing, and no routed repair has yet passed sign-off (see below).
+The other 26 checks pass, DRC, LVS, equivalence and gate-level simulation
+among them, and every own check passes. Revision B has no layout and no
+sign-off. Release 1.0 has not been declared.
 
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
@@ -90,27 +92,40 @@ tree: setup, the restart margin, shift-mode hold on the resets,
 equivalence, routing, DRC and LVS now pass, and what is left needs a
 post-route repair with new cells.
 
-**Post-route repair.** The ECO stage (`flow/eco.tcl`) repairs in place and,
-with `ECO_ROUTE=1`, with new cells, whose nets `flow/eco_route.tcl` routes
-while every other wired net is held as a special net of the same shapes.
-In run a3 that closed the hold miss (+10.1 ps at SS) with 162 nets routed
-in 10 minutes, but sign-off found 74 routing markers between rerouted and
-held wires, which the router had not judged. Each routing round now ends
-with the router's own check in 20 um tiles (one box over the whole area
-grew to 49 GB); that form has not yet run, so the chain leaves it off.
-`repair_timing` removes the wiring of the cells it resizes, so the stage
-calls it only where setup misses.
+**Post-route repair.** The ECO stage (`flow/eco.tcl`) in the chain
+repairs in place: SLVT for setup where it misses, LVT for hold, and (run
+a6) the SLVT twin of each driver of a pin over the slew limit, which closed
+the SS slew pin. With `ECO_ROUTE=1` it also repairs with new cells (a slew
+split that drives the far loads of each slew-missing net from a new buffer,
+then `repair_design`, `repair_timing`, `repair_hold`) and routes them with
+`flow/eco_route.tcl`, whose closing check (`flow/eco_check.tcl`, the
+router's own check in 60 um tiles on sign-off's coarse grid) runs in a
+session of its own. In run a4 that repair met hold (+9.1 ps at SS) and
+slew at every corner, but its routing, which held every other net as a
+special net, failed sign-off's routing and DRC checks (370 and 117
+markers against held wires). Incremental routing beside the regular wiring
+(run a5) stopped in four attempts with DRT-1231 on two scan-enable pins
+that had no access point; the cause was not found
+(runs/a4_routed_eco.rst). `repair_timing` removes the wiring of the cells
+it resizes, so the stage calls it only where setup misses.
 
 **Revision B.** Its RTL and bench pass `make revb_bench` and `make
 revb_function` (lock, design, bench 16/16, coverage 99.8% of lines and
 98.9% of branches, mutants 29 of 30 and 19 of 20). Its plan (eco/plan.rst)
 was reviewed and the findings are in doc/design_review.rst. The netlist
 edit ran on run a2's routed database in a trial (19 repair cells, chain 0
-from 2,214 to 2,222 flops); its routing uses `flow/eco_route.tcl` and waits
-for the same tiled check, so no revision B layout exists.
+from 2,214 to 2,222 flops) and on run a4's final database up to its
+routing (67 cells placed, 19 repair cells, chain 0 to 2,222 flops); its
+routing uses `flow/eco_route.tcl`, whose routing has not yet passed
+sign-off (above), so no revision B layout exists.
 `signoff/greenbrier_eco.toml` (name `greenbrier-revb`) holds its sign-off:
 the locked limits, `[frozen]` against revision A's final database, at most
 300 cells added or moved, and equivalence to the patched RTL.
+
+**Hand-off views.** `make handoff_a` built every view of revision A from
+run a6 (three SPEFs, LEF, netlists with and without supply pins, Liberty at
+SS, TT and FF, both SDCs and the GDS, with checksums; doc/handoff_views.rst);
+revision B's views wait for its layout.
 
 The cell count is well above the planned 50,000 even at the smallest
 `PROFILE_ENTRIES` (16): the report path's 16-entry request queue and
@@ -160,7 +175,7 @@ stops at placement. Other targets:
 | `make bench` | sign-off lock, design and bench checks only |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, restarting from the last checkpoint whose inputs changed |
 | `make cts`, `make route`, `make final` | clock tree, global and detailed routing, final netlist, DEF and GDS |
-| `make eco` | timing ECO on the routed database, in the chain to the final stage (in place; `ECO_ROUTE=1` adds repair with new cells and their routing) |
+| `make eco` | timing ECO on the routed database, in the chain to the final stage (in place; `ECO_ROUTE=1` adds repair with new cells and their routing, which has not yet passed sign-off) |
 | `make revb_layout` | revision B's netlist ECO, routing, final database and GDS in `build/revb` |
 | `make revb_src`, `make revb_bench`, `make revb_function`, `make revb_synth` | revision B: patched copy in `build/revb`, its bench, coverage and mutants, its netlist |
 | `make handoff` | hand-off views of each revision (doc/handoff_views.rst) |
