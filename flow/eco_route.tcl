@@ -25,6 +25,8 @@
 
 set eco_route_dir [file dirname [file normalize [info script]]]
 set eco_halo_um 0.5
+# Clock nets keep their wiring: run a4's rerouting of clock nets beside the
+# changes moved the skew at SS from 70.2 to 79.1 ps.
 # Nets of more pins keep their wiring even beside a change: run a5's
 # attempts with them freed stopped with DRT-1231 (no access point) on
 # scan-enable pins of nets that only lay beside a change (85 loads each).
@@ -357,7 +359,7 @@ proc eco_free_near {changed {halo_um 0}} {
   set halo  [eco_halo_buckets $changed $halo_um]
   set freed {}
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" &&
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK" &&
         [llength [$net getITerms]] <= $::eco_near_max_pins &&
         [eco_near_changed [eco_wire_shapes [$net getWire]] $halo]} {
       odb::dbWire_destroy [$net getWire]
@@ -376,6 +378,23 @@ proc eco_route {violation_file antenna_file changed} {
 
   set near [llength [eco_free_near $changed]]
   puts "ECO routing: $near nets beside changed cells lose their wiring"
+  # Nets named by hand (ECO_FREE_NETS): those whose pins the router found
+  # without access point (DRT-1231) in an earlier attempt, though their
+  # wiring was kept. The kit's notes on ECOs after detailed routing give
+  # this remedy: free those nets too and route again.
+  if {[info exists ::env(ECO_FREE_NETS)]} {
+    foreach name $::env(ECO_FREE_NETS) {
+      set net [eco_find_net $name]
+      if {$net eq "NULL"} {
+        error "ECO_FREE_NETS: no net $name"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr near
+      }
+    }
+    puts "ECO routing: nets freed by name: $::env(ECO_FREE_NETS)"
+  }
 
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_clock_layer-$::max_routing_layer
