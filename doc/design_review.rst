@@ -132,7 +132,9 @@ L3    The post-route ECO lost the routed wiring       Routed repair (eco_route.t
                                                       74 (run a3) and 366 (run a4) sign-off routing markers against
                                                       them; incremental routing beside their regular wiring stopped
                                                       on two pins without access point (DRT-1231) in every
-                                                      attempt of run a5. The chain repairs in place (run a6)
+                                                      attempt of run a5; with their nets freed (run a7) no
+                                                      DRT-1231, 7,034 markers after 30 min, stopped. The chain
+                                                      repairs in place (run a6)
 L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     open
                                                       in-place SLVT swap of the driver of each pin over the limit
                                                       (run a6); 35 scan-enable pins at FF need new buffers: the

@@ -228,3 +228,30 @@ Findings
 - The slew split on extracted wiring (19 buffers) met slew at every corner
   in run a4; ``repair_design`` alone, on placement estimates, had found 4
   of the 36 pins in run a3's first routed repair.
+
+Run a7: the nets named by DRT-1231 freed too (stopped)
+======================================================
+
+Run a7 repeated run a5's fourth attempt on run a3's routed database
+(``ECO_ROUTE=1``, in ``build/a7``) with two changes to
+``flow/eco_route.tcl``: the nets that DRT-1231 had named (``net7846`` and
+``net7897``) lose their wiring too (``ECO_FREE_NETS``), as the kit's notes
+on ECOs after detailed routing advise, and clock nets keep their wiring
+(run a4's skew). On top of run a6's swaps the repair made the same 19 slew
+buffers, 1 hold buffer and 1 resized cell; 385 pins moved, 2,466 nets
+beside the changes and the 2 named nets were freed, 2,517 nets routed,
+80,123 kept.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   ...
+   [INFO DRT-0199]   Number of violations = 7034.
+   [INFO DRT-0267] cpu time = 03:52:14, elapsed time = 00:30:29, memory = 35628.30 (MB), peak = 37136.85 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+No pin was without access point this time. The first iteration alone took
+30 min on 8 threads, against about 10 min for run a4's 641 nets beside held
+wires, and left 7,034 markers; the run was stopped in its second iteration
+at the end of the session, so it has no result. Whether the incremental
+routing converges, and in what time, is the next step.
