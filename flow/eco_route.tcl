@@ -378,7 +378,7 @@ proc eco_route {violation_file antenna_file changed} {
 
   set near [llength [eco_free_near $changed]]
   puts "ECO routing: $near nets beside changed cells lose their wiring"
-  # Nets named by hand (ECO_FREE_NETS): those whose pins the router found
+  # Nets listed in ECO_FREE_NETS: those whose pins the router found
   # without access point (DRT-1231) in an earlier attempt, though their
   # wiring was kept. The kit's notes on ECOs after detailed routing give
   # this remedy: free those nets too and route again.

@@ -114,7 +114,7 @@ In run a2 the routed ECO then failed twice: with every wired net's guides
 removed, and again with the clock nets' guides kept, the router's guide
 processing grew to 35 GB before it routed a net (the first attempt was
 stopped by the kernel's out-of-memory killer, with another 15 GB session
-beside it, and the second by hand after 8 minutes at 35 GB without
+beside it, and the second was stopped after 8 minutes at 35 GB without
 progress). The cause of that growth was not found. The stage therefore repairs in place first:
 swaps between the LVT and SLVT twins of a cell keep its footprint and pins,
 so no wire changes. Repair with new cells and routing runs only with

@@ -130,7 +130,7 @@ Run a5: incremental routing stops on pins without access point
 
 Run a5 repeated the repair (the same 19 slew buffers, 1 hold buffer and 1
 resized cell; 386 pins on another net than before) with the incremental
-routing, in four attempts, each stopped by hand or by the stage once its
+routing, in four attempts, each stopped, from outside or by the stage once its
 router had stopped:
 
 =======  ===========================================  ===========  ==========================================
