@@ -2,9 +2,9 @@
 .. a2_closure.rst : closure run on run a1's misses
 .. ===========================================================================
 
-##########################################
+###########################################
 Run a2: closure of run a1's misses by class
-##########################################
+###########################################
 
 Run a2 repeats run a1 from synthesis with the closure changes of commits
 52c5a98 and eba4a65: scan chains ordered by clock leaf after the tree,
