@@ -106,10 +106,11 @@ special net, failed sign-off's routing and DRC checks (370 and 117
 markers against held wires). Incremental routing beside the regular wiring
 (run a5) stopped in four attempts with DRT-1231 on two scan-enable pins
 that had no access point; the cause was not found. With those pins' nets
-freed too (run a7, `ECO_FREE_NETS`) every pin found access, but the first
-routing iteration took 30 minutes and left 7,034 markers, and the run was
-stopped at the end of the session (runs/a4_routed_eco.rst). `repair_timing` removes the wiring of the cells
-it resizes, so the stage calls it only where setup misses.
+freed too (run a7, `ECO_FREE_NETS`) the router's first iteration named no
+pin without access point, but it took 30 minutes and left 7,034 markers,
+and the run was stopped at the end of the session (runs/a4_routed_eco.rst).
+`repair_timing` removes the wiring of the cells it resizes, so the stage
+calls it only where setup misses.
 
 **Revision B.** Its RTL and bench pass `make revb_bench` and `make
 revb_function` (lock, design, bench 16/16, coverage 99.8% of lines and
