@@ -92,4 +92,5 @@ picture: place
 final_picture: final
 	python3 scripts/layout_image.py $(FLOW_BUILD)/6_final.def runs/final.png \
 	  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(LEF_DIR)/fakeregfile_128x64.lef

@@ -2,11 +2,15 @@
 # eco.tcl : timing ECO on the routed database
 # ===========================================================================
 source [file join [file dirname [info script]] corners.tcl]
+# The routed database holds no RVT cells yet (rvt.tcl).
+set rvt_after_database 1
+source [file join [file dirname [info script]] rvt.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 
 set stage_start [clock seconds]
 open_corner_stage 5_2_route.odb
+read_rvt_views
 
 set block   [ord::get_db_block]
 set timing  $report_dir/5_3_eco_timing.rpt
@@ -74,11 +78,12 @@ set setup_margin   5
 set hold_margin    3
 set restart_margin [expr {$restart_needed + 5}]
 
-# LVT and SLVT twins share footprint and pins, so a swap between them keeps
-# every wire valid and needs no routing. Setup gets SLVT where it misses,
-# and a hold miss gets LVT on its path where setup can spare it.
+# RVT, LVT and SLVT twins share footprint and pins, so a swap between them
+# keeps every wire valid and needs no routing. Setup gets SLVT where it
+# misses, and a hold miss gets the next slower flavour on its path (SLVT to
+# LVT, LVT to RVT) where setup can spare it.
 proc twin {master flavour} {
-  set name [regsub {_(L|SL)$} [$master getName] _$flavour]
+  set name [regsub {_(R|L|SL)$} [$master getName] _$flavour]
   return [[ord::get_db] findMaster $name]
 }
 
@@ -179,14 +184,25 @@ proc repair_hold_in_place {reserve} {
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
       set master [$inst getMaster]
-      if {![string match *_SL [$master getName]] || [$inst isDoNotTouch]} {
+      set name [$master getName]
+      # Flops and the clock tree keep their flavour: a swap there moves
+      # clock arrivals and the tree is frozen.
+      if {[$inst isDoNotTouch] || [regexp {^(SDF|DFF|ICG)} $name] ||
+          [string match clkbuf* [$inst getName]] || [sta::is_clock $pin]} {
         continue
       }
-      set slower [twin $master L]
+      if {[string match *_SL $name]} {
+        set slower [twin $master L]
+      } elseif {[string match *_L $name]} {
+        set slower [twin $master R]
+      } else {
+        continue
+      }
       if {$slower eq "NULL" || [get_property $pin slack_max] < $reserve} {
         continue
       }
       $inst swapMaster $slower
+      puts "Hold in place: [$inst getName] from $name to [$slower getName]"
       incr swaps
     }
   }
@@ -224,12 +240,13 @@ puts "After $swapped flavour swaps ($hold_swaps for hold, $slew_swaps for slew):
 report_corner_timing "routed, extracted, after the swaps in place" $timing
 
 # Repair with new cells routes its nets incrementally, every unchanged net
-# keeping its wiring (eco_route.tcl), and a session of its own then runs the
-# router's check over their tiles on the coarse grid that sign-off's
-# routing check uses. It runs only with ECO_ROUTE=1: on run a3's routed
-# database it stopped with DRT-1231 (no access point) on two scan-enable
-# pins in every attempt of run a5 (runs/a4_routed_eco.rst), so the chain
-# keeps the swaps in place.
+# keeping its wiring (eco_route.tcl; with ECO_ROUTE_ALL=1 every signal net
+# is routed again), and a session of its own then runs the router's check
+# over their tiles on the coarse grid that sign-off's routing check uses.
+# It runs only with ECO_ROUTE=1: on run a3's routed database it stopped
+# with DRT-1231 (no access point) on two scan-enable pins in every attempt
+# of run a5, and run a7's first iteration took 30.5 min and left 7,034
+# markers (runs/a4_routed_eco.rst), so the chain keeps the swaps in place.
 set route_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 if {![eco_needed] || !$route_repair} {
   set channel [open $summary w]

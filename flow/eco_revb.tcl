@@ -6,6 +6,7 @@ if {![info exists ::env(FLOW_BUILD)]} {
   set ::env(FLOW_BUILD) $flow_root/build/revb
 }
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] rvt.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 
 set stage_start [clock seconds]
@@ -757,9 +758,10 @@ global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_revb_c
 # ---------------------------------------------------------------------------
 # Fill and routing
 # ---------------------------------------------------------------------------
-# Routing the changed nets beside the held ones peaked at 21 GB in run a3's
-# timing ECO, so it waits for that room beside other runs.
-set memory_needed [expr {[info exists ::env(ROUTE_MEMORY_GB)] ? $::env(ROUTE_MEMORY_GB) : 22}]
+# A whole detailed routing of this block peaked at 34.4 GB (run a3) and the
+# incremental one at 37.1 GB (run a7), so it waits for that room beside
+# other runs.
+set memory_needed [expr {[info exists ::env(ROUTE_MEMORY_GB)] ? $::env(ROUTE_MEMORY_GB) : 36}]
 while {1} {
   regexp {Mem:\s+\S+\s+\S+\s+\S+\s+\S+\s+\S+\s+(\d+)} [exec free -g] -> available
   if {$available >= $memory_needed} {

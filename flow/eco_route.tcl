@@ -395,6 +395,23 @@ proc eco_route {violation_file antenna_file changed} {
     }
     puts "ECO routing: nets freed by name: $::env(ECO_FREE_NETS)"
   }
+  # ECO_ROUTE_ALL=1: every signal net loses its wiring and is routed again
+  # from its guides; clock nets keep theirs, so the tree's wiring and skew
+  # stay as signed off. The incremental routing beside kept wiring took
+  # 30.5 min for its first iteration and left 7,034 markers (run a7), as
+  # long as the first iteration of run a3's whole routing, which then
+  # converged in 2 h 2 min.
+  if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    set all 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK"} {
+        odb::dbWire_destroy [$net getWire]
+        incr all
+      }
+    }
+    incr near $all
+    puts "ECO routing: ECO_ROUTE_ALL frees the wiring of $all more signal nets"
+  }
 
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_clock_layer-$::max_routing_layer

@@ -2,6 +2,7 @@
 # final.tcl : final database, netlist, DEF, parasitics and timing
 # ===========================================================================
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] rvt.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 
 set stage_start [clock seconds]

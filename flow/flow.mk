@@ -123,9 +123,9 @@ $(SIGNATURES)/detail_route: flow/detail_route.tcl $(FLOW_TCL) FORCE
 	$(signature)
 $(SIGNATURES)/route_extract: flow/route_extract.tcl flow/extract.tcl $(CORNER_TCL) FORCE
 	$(signature)
-$(SIGNATURES)/eco: $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/extract.tcl $(CORNER_TCL) FORCE
+$(SIGNATURES)/eco: $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/extract.tcl flow/rvt.tcl $(CORNER_TCL) FORCE
 	$(signature)
-$(SIGNATURES)/final: $(SDC_FILES) flow/final.tcl flow/extract.tcl $(CORNER_TCL) FORCE
+$(SIGNATURES)/final: $(SDC_FILES) flow/final.tcl flow/extract.tcl flow/rvt.tcl $(CORNER_TCL) FORCE
 	$(signature)
 
 cts:   $(FLOW_BUILD)/4_cts.odb
@@ -177,9 +177,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 STREAM_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

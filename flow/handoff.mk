@@ -5,7 +5,7 @@ HANDOFF_SOURCE_A ?= $(BUILD)/greenbrier
 HANDOFF_SOURCE_B ?= $(BUILD)/revb
 HANDOFF_OUT      ?= $(BUILD)/handoff
 
-HANDOFF_TCL := flow/handoff.tcl $(CORNER_TCL)
+HANDOFF_TCL := flow/handoff.tcl flow/rvt.tcl $(CORNER_TCL)
 
 .PHONY: handoff handoff_a handoff_b
 

@@ -2,6 +2,7 @@
 # handoff.tcl : shared setup of the hand-off view sessions
 # ===========================================================================
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] rvt.tcl]
 
 set revision     [string toupper $::env(HANDOFF_REVISION)]
 set source_path  $::env(HANDOFF_SOURCE)

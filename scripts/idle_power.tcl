@@ -2,6 +2,7 @@
 # idle_power.tcl : standard-cell power of the idle and workload runs
 # ===========================================================================
 source [file join [file dirname [info script]] .. flow config.tcl]
+source [file join [file dirname [info script]] .. flow rvt.tcl]
 source [file join [file dirname [info script]] .. flow extract.tcl]
 
 set idle_share_limit 15.0

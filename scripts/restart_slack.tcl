@@ -5,6 +5,7 @@
 # select drives (the jitter, burst/gap and playout fields), on the final
 # database with its extracted parasitics. Revision B needs at least 50 ps.
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow rvt.tcl]
 
 set database  [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
 set spef      [file rootname $database].spef
