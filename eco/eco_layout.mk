@@ -22,7 +22,7 @@ ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(REVB_LAYOUT)))
 # incremental mode beside kept wiring took as long an iteration as a whole
 # routing and had not converged (run a7).
 $(REVB_LAYOUT)/5_3_eco.odb: $(REVB_START_DB) $(REVB_START_DB:.odb=.spef) $(BUILD_REVB)/1_synth.v \
-                            flow/eco_revb.tcl flow/eco_route.tcl flow/eco_check.tcl flow/rvt.tcl $(CORNER_TCL) $(SDC_FILES)
+                            flow/eco_revb.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_check.tcl flow/rvt.tcl $(CORNER_TCL) $(SDC_FILES)
 	@mkdir -p $(REVB_LAYOUT)/logs
 	FLOW_BUILD=$(REVB_LAYOUT) START_DB=$(REVB_START_DB) SYNTH_NETLIST=$(BUILD_REVB)/1_synth.v ECO_ROUTE_ALL=1 \
 	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \

@@ -8,6 +8,7 @@ if {![info exists ::env(FLOW_BUILD)]} {
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] rvt.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] eco_slew.tcl]
 
 set stage_start [clock seconds]
 set start_db   [file normalize [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$root_dir/build/greenbrier/6_final.odb"}]]
@@ -227,6 +228,16 @@ set added   {}
 set created {}
 set spares  {}
 set ties    0
+
+# Revision A's open slew misses (signoff/pending: scan-enable pins at FF,
+# made by the wire's resistance to the far loads of two nets): revision B
+# routes every signal net again anyway, so the far loads of each net over
+# the limit less the design margin, on revision A's extracted wiring, get
+# a buffer of their own here (eco_slew.tcl), as the routed timing ECO did
+# in run a4. The buffers count among the added cells.
+foreach name [split_slew_loads $design_margin] {
+  lappend added [find_inst $name]
+}
 
 proc new_net {name} {
   if {[$::block findNet $name] ne "NULL"} {
