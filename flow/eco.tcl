@@ -2,10 +2,10 @@
 # eco.tcl : timing ECO on the routed database
 # ===========================================================================
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 # The routed database holds no RVT cells yet (rvt.tcl).
 set rvt_after_database 1
 source [file join [file dirname [info script]] rvt.tcl]
-source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] eco_slew.tcl]
 

@@ -2,8 +2,8 @@
 # final.tcl : final database, netlist, DEF, parasitics and timing
 # ===========================================================================
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] rvt.tcl]
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] rvt.tcl]
 
 set stage_start [clock seconds]
 open_corner_stage 5_3_eco.odb
@@ -18,12 +18,20 @@ write_db  $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
 # Fill, decap and taps have no Liberty view and stay out of the netlist.
+# Any other cell without a view stops the stage: run a8's first final stage
+# read no RVT view and so dropped its RVT cell from the netlist.
 set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     if {![$master isBlock] && ![llength [get_lib_cells -quiet */[$master getName]]]} {
       lappend physical_cells [$master getName]
     }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name in $physical_cells && ![regexp {^(DECAP|FILLER|TAPCELL)} $name]} {
+    error "[$inst getName] ($name) has no timing view"
   }
 }
 write_verilog -remove_cells $physical_cells $build_dir/6_final.v

@@ -7,8 +7,11 @@
 # slower, so the swap needs no routing (run a6's one hold miss, -1.4 ps at
 # SS on the input buffer of scan_in[2], has no SLVT cell on its path to
 # slow down). Every session that reads a database of the ECO stage or later
-# sources this file after config.tcl, so that its views and LEFs hold RVT.
-# The stages up to routing never source it, so their results stay as they
+# sources this file after config.tcl, so that its views and LEFs hold RVT,
+# and after extract.tcl, which sources config.tcl again and so resets the
+# lists (run a8's first final stage read no RVT view and left the RVT cell
+# out of its netlist; the own scan-shift check failed on chain 2). The
+# stages up to routing never source it, so their results stay as they
 # were.
 set rvt_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 set rvt_liberty_files [lmap lib [lsearch -all -inline $liberty_files *_LVT_*] {

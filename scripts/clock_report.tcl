@@ -2,8 +2,8 @@
 # clock_report.tcl : clk_core skew and clock slew at one corner
 # ===========================================================================
 source [file join [file dirname [info script]] .. flow config.tcl]
-source [file join [file dirname [info script]] .. flow rvt.tcl]
 source [file join [file dirname [info script]] .. flow extract.tcl]
+source [file join [file dirname [info script]] .. flow rvt.tcl]
 
 set skew_limit      80.0
 

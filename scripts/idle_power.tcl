@@ -2,8 +2,8 @@
 # idle_power.tcl : standard-cell power of the idle and workload runs
 # ===========================================================================
 source [file join [file dirname [info script]] .. flow config.tcl]
-source [file join [file dirname [info script]] .. flow rvt.tcl]
 source [file join [file dirname [info script]] .. flow extract.tcl]
+source [file join [file dirname [info script]] .. flow rvt.tcl]
 
 set idle_share_limit 15.0
 set annotated_min    95.0
