@@ -236,7 +236,7 @@ set ties    0
 # a buffer of their own here (eco_slew.tcl), as the routed timing ECO did
 # in run a4. The buffers count among the added cells.
 foreach name [split_slew_loads $design_margin] {
-  lappend added [find_inst $name]
+  lappend added [$block findInst $name]
 }
 
 proc new_net {name} {

@@ -52,7 +52,13 @@ proc split_slew_loads {margin} {
     }
     dict set by_net [get_full_name [get_nets -of_objects $pin]] $name 1
   }
-  set added {}
+  # insert_buffer may name a buffer otherwise than asked, so the new cells
+  # are found by their absence before.
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
   set index 0
   foreach net_name [lsort [dict keys $by_net]] {
     set loads [dict keys [dict get $by_net $net_name]]
@@ -81,9 +87,14 @@ proc split_slew_loads {margin} {
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name eco_slew_$index -net_name eco_slew_net_$index
     puts "Slew split: $net_name, [llength $loads] loads to eco_slew_$index ($cell)"
-    lappend added eco_slew_$index
     incr index
   }
-  puts "Slew split: [llength $added] buffers on [dict size $by_net] nets (limit [format %.1f $limit] ps)"
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  puts "Slew split: [llength $added] buffers on [dict size $by_net] nets (limit [format %.1f $limit] ps): [join $added]"
   return $added
 }
