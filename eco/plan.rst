@@ -93,18 +93,25 @@ chain list.
 5. Routing and sign-off
 =======================
 
-Only the nets whose pins changed are routed again, incrementally, with
-the nets whose wires lie over or beside a changed cell or a moved pin on
-M1 to M3 (``flow/eco_route.tcl``). Every other net keeps its wiring as a
-regular net, which the detailed router's incremental mode leaves in place
-while it routes the nets without wiring; a session of its own then runs
-the router's check over the tiles of the routed nets
-(``flow/eco_check.tcl``). Holding the other nets as special nets instead
-left markers against them that sign-off found (runs a3 and a4), and the
-incremental form stopped on two pins without access point on revision A's
-timing repair (run a5, runs/a4_routed_eco.rst), so no revision B layout
-has been routed yet. The routed database is extracted and timed at every corner
-and mode.
+Every signal net is routed again from its route guides, and the clock
+nets keep their wiring, so that the tree's wiring and skew stay as signed
+off (``ECO_ROUTE_ALL=1``, ``flow/eco_route.tcl``); a session of its own
+then runs the router's check over the tiles of the routed nets
+(``flow/eco_check.tcl``). Routing only the changed nets beside the kept
+wiring of the others was tried on revision A's timing repair: holding the
+others as special nets left markers against them that sign-off found (runs
+a3 and a4), and the router's incremental mode stopped on two pins without
+access point (run a5), then took 30.5 min for its first iteration and left
+7,034 markers (run a7, runs/a4_routed_eco.rst), as long as an iteration of
+a whole routing, which converges (run a3: 2 h 2 min).
+
+Because every signal net is routed again, the edit also carries revision
+A's open slew repair: the far loads of each net over the slew limit less
+the design margin, on revision A's extracted wiring, get a buffer of their
+own (``split_slew_loads``, ``flow/eco_slew.tcl``), as in run a4. These
+buffers count among the cells added.
+
+The routed database is extracted and timed at every corner and mode.
 ``signoff/greenbrier_eco.toml`` holds revision B's sign-off: the same
 locked limits, a ``[frozen]`` table against revision A's final database
 (clock tree, ports, pins, outline and placement, with the removed fill

@@ -7,7 +7,7 @@ greenbrier,core_area_um2,33954.2
 greenbrier,die_area_um2,35597.8
 greenbrier,excepted_endpoints,266
 greenbrier,exceptions,12
-greenbrier,hold_slack_ns,-0.001445
+greenbrier,hold_slack_ns,0.007361
 greenbrier,max_delays_ns,1.111
 greenbrier,period_ns,1.111
 greenbrier,power_mw,59.1252

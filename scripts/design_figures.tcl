@@ -47,6 +47,7 @@ proc um {value} {
 # Fill and decap (CORE_SPACER) count nowhere, taps only in utilization.
 set cell_count  0
 set slvt_count  0
+set rvt_count   0
 set tap_count   0
 set macro_count 0
 set cell_area   0.0
@@ -71,6 +72,8 @@ foreach inst [$block getInsts] {
       set cell_area [expr {$cell_area + $area}]
       if {[string match *_SL [$master getName]]} {
         incr slvt_count
+      } elseif {[string match *_R [$master getName]]} {
+        incr rvt_count
       }
     }
   }
@@ -80,8 +83,8 @@ if {!$cell_count} {
   exit 1
 }
 set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
-puts [format "cells        %7d standard cells, %d SLVT (%.1f%%), %d taps, %d macros" \
-  $cell_count $slvt_count $slvt_share $tap_count $macro_count]
+puts [format "cells        %7d standard cells, %d SLVT (%.1f%%), %d RVT, the rest LVT; %d taps, %d macros" \
+  $cell_count $slvt_count $slvt_share $rvt_count $tap_count $macro_count]
 if {$slvt_share > $slvt_share_limit} {
   lappend failures [format "SLVT share %.1f%% over %.0f%%" $slvt_share $slvt_share_limit]
 }

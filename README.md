@@ -16,9 +16,9 @@ cyan, macros black. Grey cells lost their unit's name in flat synthesis.*
 ![Final layout of greenbrier, run a3](runs/final.png)
 
 *Final database of run a3 (revision A), same colours, fill and decap in
-grey. Run a6, revision A's current layout, is run a3's routed database
-with three cells swapped to their SLVT twins in place, so its picture is
-the same.*
+grey. Run a8, revision A's current layout, is run a3's routed database
+with three cells swapped to their SLVT twins and one to its RVT twin in
+place, so its picture is the same.*
 
 ## Revisions
 
@@ -38,25 +38,25 @@ of `build/greenbrier`, revision B's those of `build/revb`
 
 Each figure names the run that measured it (records in `runs/`). SRAM
 timing and power rest on the macro's typical-only view and are estimates.
-Revision A's figures are those of run a6: run a3's routed database (flow
+Revision A's figures are those of run a8: run a3's routed database (flow
 of commit 9463cdb, runs/a3_closure.rst) through the in-place ECO stage of
-commit 2a68045 (runs/a4_routed_eco.rst), signed off at the commit that
-recorded `runs/signoff.csv`. Revision B has no layout yet, so it has
+commit e9133a8 and the final stage of commit 36628ec (runs/a8_rvt_hold.rst),
+signed off at commit 6dc0ff8, which recorded `runs/signoff.csv`. Revision B has no layout yet, so it has
 function figures only (`make revb_function`, commit 2c29aed and later).
 
-| Target (specification) | Limit | Revision A, run a6 | Revision B | Source |
+| Target (specification) | Limit | Revision A, run a8 | Revision B | Source |
 |---|---|---|---|---|
 | Throughput, descriptors per 1,000 cycles | at least 937 | 937.5 | 937.5 | signoff bench |
 | Verdict latency, cycles | at most 8 | 6 | 6 | signoff bench |
 | Setup at SS, 1.111 ns, routed and extracted | 0 ps | +4.4 ps (TT +154.1, FF +210.4) | no layout | signoff slack |
-| Hold, func and shift modes | 0 ps | -1.4 ps at SS, 1 endpoint (`scan_in[2]`, open); TT and FF met | no layout | signoff slack |
+| Hold, func and shift modes | 0 ps | +10.2 ps at SS, +7.7 TT, +7.4 FF | no layout | signoff slack |
 | Setup on restart-controlled loop endpoints | at least 50 ps | +72.5 ps | no layout | `make restart_slack` |
 | Slew (Liberty limit) | 320 ps | met at SS and TT; 30 scan-enable pins over at FF (333.6 ps), open | no layout | signoff electrical |
 | Skew within clk_core | 80 ps | 69.9 ps SS, 54.8 TT, 46.7 FF | no layout | `make clock_report` |
 | Idle power over full load | at most 15% | 13.9% (2.512 of 18.109 mW, standard cells at TT) | no layout | `make idle_power` |
 | Static IR drop per rail | 3% | 1.43% (10.0 mV) | no layout | signoff ir |
 | Power on the workload | | 59.1 mW (macros 41.0 mW, read in run a3) | no layout | signoff power |
-| SLVT share of cells | at most 32% | 4.0% | no layout | `make design_figures` |
+| SLVT share of cells | at most 32% | 4.0% (and 1 RVT cell, the rest LVT) | no layout | `make design_figures` |
 | Cells | planned 50,000, ceiling 100,000 | 78,169 synthesized, 85,028 placed after routing (and 5,282 taps) | no layout | signoff size, final stage |
 | Utilization at 1.5:1 | 54% | 52.4% of a 225.774 x 150.390 um core | no layout | `make design_figures` |
 | Pin sides | as specified | met | no layout | `make design_figures` |
@@ -68,13 +68,12 @@ function figures only (`make revb_function`, commit 2c29aed and later).
 
 ## Status
 
-**Not signed off.** Revision A's sign-off (run a6) ends SIGNOFF OPEN
-with 2 classes of miss, each listed in `signoff/pending` with its figure
-and cause: hold at SS by 1.4 ps on one scan input (func and shift modes)
-and 30 scan-enable pins over the slew limit at FF. Both need new cells
-after routing, and no routed repair has yet passed sign-off (see below).
-The other 26 checks pass, DRC, LVS, equivalence and gate-level simulation
-among them, and every own check passes. Revision B has no layout and no
+**Not signed off.** Revision A's sign-off (run a8) ends SIGNOFF OPEN
+with one class of miss, listed in `signoff/pending` with its figure and
+cause: 30 scan-enable pins over the slew limit at FF (func and shift
+modes), which need new buffers after routing. Slack passes in both modes
+at every corner, as do the other 26 checks, DRC, LVS, equivalence and
+gate-level simulation among them, and every own check passes. Revision B has no layout and no
 sign-off. Release 1.0 has not been declared.
 
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
@@ -93,9 +92,11 @@ equivalence, routing, DRC and LVS now pass, and what is left needs a
 post-route repair with new cells.
 
 **Post-route repair.** The ECO stage (`flow/eco.tcl`) in the chain
-repairs in place: SLVT for setup where it misses, LVT for hold, and (run
-a6) the SLVT twin of each driver of a pin over the slew limit, which closed
-the SS slew pin. With `ECO_ROUTE=1` it also repairs with new cells (a slew
+repairs in place: SLVT for setup where it misses, the next slower twin for
+hold (SLVT to LVT, and since run a8 LVT to RVT, which closed the last hold
+miss at `scan_in[2]`; `flow/rvt.tcl` gives the sessions from the ECO stage
+on their RVT views), and (run a6) the SLVT twin of each driver of a pin
+over the slew limit, which closed the SS slew pin. With `ECO_ROUTE=1` it also repairs with new cells (a slew
 split that drives the far loads of each slew-missing net from a new buffer,
 then `repair_design`, `repair_timing`, `repair_hold`) and routes them with
 `flow/eco_route.tcl`, whose closing check (`flow/eco_check.tcl`, the
