@@ -18,10 +18,11 @@ bus.
 The block is one flat ASAP7 layout with a single supply. Measured figures in
 this datasheet come from run a1, the first full pass to GDS, built with the
 flow of commit 916acf7 and recorded in runs/a1_first_pass.rst, unless a
-table names run a3 or run a6. Run a6, the current layout of revision A,
+table names run a3 or run a8. Run a8, the current layout of revision A,
 is run a3's routed database with three cells swapped in place to their
-SLVT twins (runs/a3_closure.rst, runs/a4_routed_eco.rst). Floorplan,
-ports, pins and grid are the same in all three runs. Each table says where its figures were read. The main facts are given
+SLVT twins and one to its RVT twin (runs/a3_closure.rst,
+runs/a8_rvt_hold.rst). Floorplan, ports, pins and grid are the same in all
+three runs. Each table says where its figures were read. The main facts are given
 in the table below.
 
 =========================  ======================================================
@@ -31,14 +32,14 @@ Die                        230.094 x 154.710 um (35,598 um2), origin at the
                            south-west corner
 Core                       225.774 x 150.390 um, 2.16 um inside the die edge
                            on every side
-Contents (run a6)          85,028 standard cells, 5,282 taps and 14
+Contents (run a8)          85,028 standard cells, 5,282 taps and 14
                            ``fakeregfile_128x64`` macros
 Clocks                     ``clk_core`` and ``clk_tod``, asynchronous (section 3)
 Supply                     one domain, ``VDD`` and ``VSS``, pins on M9
 Corners                    SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 Layers used                M1 to M9 (section 7)
 Revision                   A, RTL frozen at commit fb9f4eb (section 9)
-Sign-off                   not signed off after run a6 (section 10)
+Sign-off                   not signed off after run a8 (section 10)
 =========================  ======================================================
 
 2. Ports
@@ -570,17 +571,17 @@ Clock skew                           Read from the final stage's SPEF. An
 10.2 Open items
 ---------------
 
-The sign-off of run a6 leaves the misses below, each listed in
-signoff/pending, so the block is not signed off. Each needs new cells after
-routing; the routed repair closed both in run a4, but its routing failed
-sign-off's routing and DRC checks, and its incremental form stopped on two
-pins without access point in run a5 (runs/a4_routed_eco.rst).
+The sign-off of run a8 leaves the miss below, listed in signoff/pending,
+so the block is not signed off. It needs new buffers after routing; the
+routed repair closed it in run a4, but its routing failed sign-off's
+routing and DRC checks, and its incremental form stopped on two pins
+without access point in run a5 and had not converged in run a7
+(runs/a4_routed_eco.rst). Run a6's hold miss at ``scan_in[2]`` (-1.4 ps at
+SS) is closed in run a8 by the RVT twin of its input buffer (+10.2 ps).
 
 ==================================  ============================================
-Miss                                Run a6
+Miss                                Run a8
 ==================================  ============================================
-Hold, ``func`` and ``shift``, SS    -1.4 ps on 1 endpoint, ``scan_in[2]`` to
-                                    ``request[321]_reg/SI``
 Slew against the Liberty limit      30 scan-enable pins over 320 ps at FF,
                                     worst 333.6 ps; met at SS and TT (run a3's
                                     clock-gate enable at 321.8 ps at SS is
