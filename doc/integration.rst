@@ -495,7 +495,8 @@ models and the checks made on them are given in doc/handoff_views.rst.
 Revision A is frozen and built (run a3). Revision B is the functional ECO,
 which defines bits 31:24 of the control register as a dropout threshold
 (interface specification, section 12). Its function is built and tested;
-its layout is not built yet. The table below
+its layout is not built yet (run rb1, the edit on run a8 with every signal
+net routed again, was stopped in detailed routing; runs/rb1_revb_route.rst). The table below
 gives how the two differ.
 
 =============================  ====================================  ========================================

@@ -41,8 +41,10 @@ timing and power rest on the macro's typical-only view and are estimates.
 Revision A's figures are those of run a8: run a3's routed database (flow
 of commit 9463cdb, runs/a3_closure.rst) through the in-place ECO stage of
 commit e9133a8 and the final stage of commit 36628ec (runs/a8_rvt_hold.rst),
-signed off at commit 6dc0ff8, which recorded `runs/signoff.csv`. Revision B has no layout yet, so it has
-function figures only (`make revb_function`, commit 2c29aed and later).
+signed off at commit 6dc0ff8, which recorded `runs/signoff.csv`.
+Revision B has no layout yet (run rb1 was stopped in detailed routing,
+runs/rb1_revb_route.rst), so it has function figures only (`make
+revb_function`, commit 2c29aed and later).
 
 | Target (specification) | Limit | Revision A, run a8 | Revision B | Source |
 |---|---|---|---|---|
@@ -64,7 +66,7 @@ function figures only (`make revb_function`, commit 2c29aed and later).
 | DRC and LVS | clean | passed (DRC on 77 of 384 windows) | no layout | signoff drc and lvs |
 | Bench coverage, lines and branches | 90% | 99.8% and 98.9% | 99.8% and 98.9% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| ECO cells added or moved | at most 300 | | no layout (the edit's trial: 19 repair cells beside the logic) | `signoff/greenbrier_eco.toml` goal |
+| ECO cells added or moved | at most 300 | | no layout (run rb1's edit before routing: 104 added, with 19 slew buffers and 18 repair buffers) | `signoff/greenbrier_eco.toml` goal |
 
 ## Status
 
@@ -110,6 +112,10 @@ that had no access point; the cause was not found. With those pins' nets
 freed too (run a7, `ECO_FREE_NETS`) the router's first iteration named no
 pin without access point, but it took 30 minutes and left 7,034 markers,
 and the run was stopped at the end of the session (runs/a4_routed_eco.rst).
+Routing every signal net again with the clock wiring kept (run rb1,
+`ECO_ROUTE_ALL=1`) left about 2,900 M1 spacing markers through three
+iterations while the others fell to 2,153; it was stopped
+(runs/rb1_revb_route.rst).
 `repair_timing` removes the wiring of the cells it resizes, so the stage
 calls it only where setup misses.
 
@@ -117,17 +123,19 @@ calls it only where setup misses.
 revb_function` (lock, design, bench 16/16, coverage 99.8% of lines and
 98.9% of branches, mutants 29 of 30 and 19 of 20). Its plan (eco/plan.rst)
 was reviewed and the findings are in doc/design_review.rst. The netlist
-edit ran on run a2's routed database in a trial (19 repair cells, chain 0
-from 2,214 to 2,222 flops) and on run a4's final database up to its
-routing (67 cells placed, 19 repair cells, chain 0 to 2,222 flops); its
-routing uses `flow/eco_route.tcl`, whose routing has not yet passed
-sign-off (above), so no revision B layout exists.
+edit ran on run a2's routed database in a trial, on run a4's final database
+up to its routing, and (run rb1) on run a8's final database: 104 cells
+added (with 19 slew buffers that close revision A's FF slew pins on
+extracted wiring and 18 repair buffers), chain 0 from 2,214 to 2,222
+flops, every signal net routed again with the clock wiring kept. Run rb1's
+routing did not converge in three iterations (M1 spacing markers against
+the kept wiring, above) and was stopped, so no revision B layout exists.
 `signoff/greenbrier_eco.toml` (name `greenbrier-revb`) holds its sign-off:
 the locked limits, `[frozen]` against revision A's final database, at most
 300 cells added or moved, and equivalence to the patched RTL.
 
 **Hand-off views.** `make handoff_a` built every view of revision A from
-run a6 (three SPEFs, LEF, netlists with and without supply pins, Liberty at
+run a8 (three SPEFs, LEF, netlists with and without supply pins, Liberty at
 SS, TT and FF, both SDCs and the GDS, with checksums; doc/handoff_views.rst);
 revision B's views wait for its layout.
 
@@ -179,8 +187,8 @@ stops at placement. Other targets:
 | `make bench` | sign-off lock, design and bench checks only |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, restarting from the last checkpoint whose inputs changed |
 | `make cts`, `make route`, `make final` | clock tree, global and detailed routing, final netlist, DEF and GDS |
-| `make eco` | timing ECO on the routed database, in the chain to the final stage (in place; `ECO_ROUTE=1` adds repair with new cells and their routing, which has not yet passed sign-off) |
-| `make revb_layout` | revision B's netlist ECO, routing, final database and GDS in `build/revb` |
+| `make eco` | timing ECO on the routed database, in the chain to the final stage (in place, Vt twins only; `ECO_ROUTE=1` adds repair with new cells and their routing, `ECO_ROUTE_ALL=1` routes every signal net again; neither has yet passed sign-off) |
+| `make revb_layout` | revision B's netlist ECO (with the slew split), routing of every signal net, final database and GDS in `build/revb` |
 | `make revb_src`, `make revb_bench`, `make revb_function`, `make revb_synth` | revision B: patched copy in `build/revb`, its bench, coverage and mutants, its netlist |
 | `make handoff` | hand-off views of each revision (doc/handoff_views.rst) |
 | `make power_sources` | the supply feed points of `signoff/greenbrier.toml`, from the floorplan |
