@@ -68,7 +68,10 @@ and in the clock and idle-power checks, and the final stage stops on any
 cell other than fill, decap or tap without a timing view. The final stage
 ran again (commit 36628ec): ``6_final.odb`` came out byte for byte the
 same (md5 3bdae273...), the DEF the same, and ``6_final.v`` now holds
-``input7401``.
+``input7401``. The GDS, streamed again from that DEF, has the same size and
+another checksum; a third stream of the same DEF differed from it in 984
+bytes, in runs of up to six that begin in the library's and the cells'
+date fields.
 
 Sign-off
 ========
