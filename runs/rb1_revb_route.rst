@@ -95,6 +95,20 @@ first three iterations of the router's incremental mode do not rip up kept
 wiring, so from the fourth iteration on it might have cleared them; that
 was not seen.
 
+A probe then repeated run rb1 (same commit, its router stopped after
+its second iteration, ``-droute_end_iter 1`` in a copy of the flow outside
+the repository, ``build/rb_probe``). It gave the same counts (31,194 and
+5,879 markers; the router is deterministic at 8 threads) and its marker
+file: 2,887 of the 2,901 M1 spacing markers name a clock net (2,434
+between a flop and the clock net at its pin, such as
+``u_lookup.g_set[56].u_valid_gate.gated_clk`` at
+``u_lookup.g_set[56].valid_value[3]_reg``, 326 between a clock net and a
+supply rail, 127 between two clock nets). Some of those nets, the gated
+clocks that a clock gate drives straight to its flops, are not typed as
+clock nets, so ``ECO_ROUTE_ALL`` freed and rerouted them while the typed
+clock nets beside them kept their wiring. Why the router cannot clear
+these markers was not found.
+
 A weakness found: with every net routed, the closing check
 (``flow/eco_check.tcl``) counts every marker that names a net, and on run
 a8's signed-off database it reads 183. The stage would therefore stop even
@@ -106,4 +120,5 @@ Next
 
 Free the clock nets too (a whole routing from the guides, as in the main
 routing stage, which converges), and read the skew on the result; or keep
-the clock wiring and read where the M1 markers lie after one iteration.
+every net of the clock network, gated clocks included, and see whether the
+M1 markers go.
