@@ -103,11 +103,11 @@ file: 2,887 of the 2,901 M1 spacing markers name a clock net (2,434
 between a flop and the clock net at its pin, such as
 ``u_lookup.g_set[56].u_valid_gate.gated_clk`` at
 ``u_lookup.g_set[56].valid_value[3]_reg``, 326 between a clock net and a
-supply rail, 127 between two clock nets). Some of those nets, the gated
-clocks that a clock gate drives straight to its flops, are not typed as
-clock nets, so ``ECO_ROUTE_ALL`` freed and rerouted them while the typed
-clock nets beside them kept their wiring. Why the router cannot clear
-these markers was not found.
+supply rail, 127 between two clock nets). These are the nets whose
+wiring the run kept, so the markers lie between the kept clock wiring and
+the flops, rails and clock wires beside it, which the first three
+iterations may not rip up. Why the same wiring gave no such marker in the
+signed-off database was not found.
 
 A weakness found: with every net routed, the closing check
 (``flow/eco_check.tcl``) counts every marker that names a net, and on run
@@ -119,6 +119,5 @@ Next
 ====
 
 Free the clock nets too (a whole routing from the guides, as in the main
-routing stage, which converges), and read the skew on the result; or keep
-every net of the clock network, gated clocks included, and see whether the
-M1 markers go.
+routing stage, which converges), and read the skew on the result; or read the
+markers of the kept clock wiring against a fresh pin access of the flops.
