@@ -1,6 +1,9 @@
 # ===========================================================================
 # eco_revb.tcl : revision B dropout threshold on revision A's layout
 # ===========================================================================
+# Writes the revision's routed database, 5_2_route.odb in its folder; its
+# extraction, the timing ECO in place (eco.tcl) and the final stage then run
+# there as in revision A (eco/eco_layout.mk).
 set flow_root [file dirname [file dirname [file normalize [info script]]]]
 if {![info exists ::env(FLOW_BUILD)]} {
   set ::env(FLOW_BUILD) $flow_root/build/revb
@@ -815,10 +818,10 @@ puts $channel [join $lines \n]
 close $channel
 
 if {$violations} {
-  write_db $build_dir/5_3_eco_violations.odb
+  write_db $build_dir/5_2_route_violations.odb
   error "$violations routing violations remain after the ECO"
 }
 if {$counted > $cell_limit} {
   error "$counted cells added or moved, more than $cell_limit"
 }
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/5_2_route.odb

@@ -25,8 +25,9 @@
 
 set eco_route_dir [file dirname [file normalize [info script]]]
 set eco_halo_um 0.5
-# Clock nets keep their wiring: run a4's rerouting of clock nets beside the
-# changes moved the skew at SS from 70.2 to 79.1 ps.
+# Clock nets keep their wiring beside changes (not with ECO_ROUTE_ALL): run
+# a4's rerouting of clock nets beside the changes moved the skew at SS from
+# 70.2 to 79.1 ps.
 # Nets of more pins keep their wiring even beside a change: run a5's
 # attempts with them freed stopped with DRT-1231 (no access point) on
 # scan-enable pins of nets that only lay beside a change (85 loads each).
@@ -395,22 +396,29 @@ proc eco_route {violation_file antenna_file changed} {
     }
     puts "ECO routing: nets freed by name: $::env(ECO_FREE_NETS)"
   }
-  # ECO_ROUTE_ALL=1: every signal net loses its wiring and is routed again
-  # from its guides; clock nets keep theirs, so the tree's wiring and skew
-  # stay as signed off. The incremental routing beside kept wiring took
-  # 30.5 min for its first iteration and left 7,034 markers (run a7), as
-  # long as the first iteration of run a3's whole routing, which then
-  # converged in 2 h 2 min.
-  if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  # ECO_ROUTE_ALL=1: every net, clock nets included, loses its wiring and
+  # is routed again from its guides, as in the main routing stage. The
+  # incremental routing beside kept wiring took 30.5 min for its first
+  # iteration and left 7,034 markers (run a7); with only the clock nets
+  # kept (run rb1), 2,887 of the 2,901 M1 spacing markers named a kept
+  # clock net and stayed through three iterations. The clock nets keep
+  # their route guides and non-default rule, so the tree is routed as in
+  # the main stage; the skew is read again after the final stage.
+  set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+  if {$route_all} {
     set all 0
+    set clocks 0
     foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {[$net getSigType] eq "CLOCK"} {
+          incr clocks
+        }
         odb::dbWire_destroy [$net getWire]
         incr all
       }
     }
     incr near $all
-    puts "ECO routing: ECO_ROUTE_ALL frees the wiring of $all more signal nets"
+    puts "ECO routing: ECO_ROUTE_ALL frees the wiring of $all more nets ($clocks clock nets)"
   }
 
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
@@ -466,9 +474,23 @@ proc eco_route {violation_file antenna_file changed} {
   set seconds [expr {[clock seconds] - $start}]
   puts "ECO routing: router $router_markers markers in $seconds s"
 
-  set check_file [file rootname $violation_file]_check.rpt
-  lassign [eco_check_fresh $check_file $to_route] check_markers check_names tiles
-  puts "ECO routing: check $check_markers markers on routed nets in $tiles tiles"
+  # The tiled check judges routing beside kept wiring. With every net
+  # routed (ECO_ROUTE_ALL) no wiring is kept, the router's own count covers
+  # the whole design as in the main routing stage, and the tiled check is
+  # not run: a bare drt::check_drc also reports false markers at its tiles'
+  # edges, which sign-off's routing check leaves out, and over run a8's
+  # signed-off database (which passed that check) it read 183, so it would
+  # stop a clean routing. Sign-off's routing and drc checks judge the result.
+  if {$route_all} {
+    set check_markers 0
+    set check_names {}
+    set tiles 0
+    puts "ECO routing: every net routed, tiled check not run (the router's count covers the design)"
+  } else {
+    set check_file [file rootname $violation_file]_check.rpt
+    lassign [eco_check_fresh $check_file $to_route] check_markers check_names tiles
+    puts "ECO routing: check $check_markers markers on routed nets in $tiles tiles"
+  }
   check_antennas -report_file $antenna_file
   if {![design_is_routed]} {
     error "nets are left unrouted after the ECO"
