@@ -6,7 +6,7 @@ THREADS  ?= 4
 CONFIG   := signoff/greenbrier.toml
 SIGNOFF  := signoff run $(CONFIG)
 
-.PHONY: all test bench function early check signoff clean picture final_picture
+.PHONY: all test bench function early check signoff clean picture final_picture route_markers
 
 all: place
 
@@ -87,6 +87,23 @@ picture: place
 	python3 scripts/layout_image.py $(FLOW_BUILD)/3_place.def runs/place.png \
 	  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(LEF_DIR)/fakeregfile_128x64.lef
+
+# Where the detailed router's first iteration leaves its markers (design
+# review L8): that iteration alone on the global-route database, its markers
+# drawn on the cells (runs/route_markers.png, generated, then committed) and
+# read against what lies under them (scripts/route_markers.py).
+MARKERS_DIR := $(BUILD)/route_markers
+route_markers: $(FLOW_BUILD)/5_1_grt.odb
+	@mkdir -p $(MARKERS_DIR)
+	MARKERS_DIR=$(MARKERS_DIR) FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(ROUTE_THREADS) -log $(MARKERS_DIR)/route_markers.log scripts/route_markers.tcl
+	python3 scripts/route_markers.py $(MARKERS_DIR)/iter0_drc.rpt $(MARKERS_DIR)/iter0.def $(MARKER_LEFS) \
+	  > $(MARKERS_DIR)/route_markers.txt
+	cat $(MARKERS_DIR)/route_markers.txt
+	python3 scripts/layout_image.py --markers $(MARKERS_DIR)/iter0_drc.rpt $(MARKERS_DIR)/iter0.def \
+	  runs/route_markers.png $(MARKER_LEFS)
+MARKER_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/fakeregfile_128x64.lef
 
 # The final database, fill and decap in grey (generated, then committed)
 final_picture: final

@@ -93,17 +93,28 @@ chain list.
 5. Routing and sign-off
 =======================
 
-Every signal net is routed again from its route guides, and the clock
-nets keep their wiring, so that the tree's wiring and skew stay as signed
-off (``ECO_ROUTE_ALL=1``, ``flow/eco_route.tcl``); a session of its own
-then runs the router's check over the tiles of the routed nets
-(``flow/eco_check.tcl``). Routing only the changed nets beside the kept
-wiring of the others was tried on revision A's timing repair: holding the
-others as special nets left markers against them that sign-off found (runs
-a3 and a4), and the router's incremental mode stopped on two pins without
-access point (run a5), then took 30.5 min for its first iteration and left
-7,034 markers (run a7, runs/a4_routed_eco.rst), as long as an iteration of
-a whole routing, which converges (run a3: 2 h 2 min).
+Every net, clock nets included, is routed again from its route guides
+(``ECO_ROUTE_ALL=1``, ``flow/eco_route.tcl``), as in revision A's main
+routing stage, which converges (run a3: 2 h 2 min). The clock nets keep
+their guides and non-default rule, and the tree's cells stay where they
+are; the skew is read again on the result. Routing only the changed nets
+beside the kept wiring of the others was tried on revision A's timing
+repair: holding the others as special nets left markers against them that
+sign-off found (runs a3 and a4), and the router's incremental mode stopped
+on two pins without access point (run a5), then took 30.5 min for its
+first iteration and left 7,034 markers (run a7, runs/a4_routed_eco.rst).
+Keeping only the clock wiring (run rb1) left about 2,900 M1 spacing
+markers, nearly all naming a kept clock net, through three iterations
+(runs/rb1_revb_route.rst). With no wiring kept, the router's own count
+covers the whole design; the tiled check of ``flow/eco_check.tcl``, which
+judges routing beside kept wiring, is not run in this mode, since it
+counts drt::check_drc's false markers at its tiles' edges (183 on run a8's
+signed-off database).
+
+The edit stage writes the revision's routed database (``5_2_route.odb`` in
+``build/revb``); extraction, the timing ECO in place (``flow/eco.tcl``:
+flavour swaps that keep every wire) and the final stage then run there
+through the same rules as revision A's.
 
 Because every signal net is routed again, the edit also carries revision
 A's open slew repair: the far loads of each net over the slew limit less

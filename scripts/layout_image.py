@@ -122,4 +122,5 @@ def main():
     write_png(png_file, pixels, WIDTH, height)
 
 
-main()
+if __name__ == "__main__":
+    main()
