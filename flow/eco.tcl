@@ -88,33 +88,52 @@ proc twin {master flavour} {
   return [[ord::get_db] findMaster $name]
 }
 
+# Setup in place: each cell on a path under the setup margin (the restart
+# margin on the restart-controlled endpoints) takes its SLVT twin with
+# swapMaster, which keeps every wire. repair_timing is not used here: it
+# removes the wiring of every net of a cell that it resizes, Vt swaps
+# included, even with -match_cell_footprint (run a3: 8 nets; run rb2: the
+# 29 nets of its 6 swapped cells were left without wiring, and the final
+# stage timed them on no wire at all). Flip-flops, clock gates and the
+# clock tree keep their flavour, since the tree is frozen.
 proc repair_setup_in_place {} {
   set pins  [restart_clock_pins]
   set_clock_uncertainty -setup [expr {[clock_setup_uncertainty] + $::restart_margin - $::setup_margin}] $pins
-  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -match_cell_footprint \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-  unset_clock_uncertainty -setup $pins
-  # -match_cell_footprint still took sizes of another width (run a3: one
-  # AND3x1 became AND3x2, overlapped its neighbour and left 8 nets open at
-  # sign-off). Such a cell keeps its size, in SLVT where that twin exists.
-  foreach inst [$::block getInsts] {
-    set before [dict get $::masters_in_place [$inst getName]]
-    set master [$inst getMaster]
-    if {[$master getName] eq $before} {
-      continue
+  set swaps 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set round_swaps 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max $::setup_margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$inst isDoNotTouch] || [regexp {^(SDF|DFF|ICG)} $name] ||
+            [string match clkbuf* [$inst getName]] || [sta::is_clock $pin] || ![string match *_L $name]} {
+          continue
+        }
+        set faster [twin $master SL]
+        if {$faster eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $faster
+        puts "Setup in place: [$inst getName] from $name to [$faster getName]"
+        incr round_swaps
+      }
     }
-    set old [[ord::get_db] findMaster $before]
-    if {[$master getWidth] == [$old getWidth] && [$master getHeight] == [$old getHeight]} {
-      continue
+    sta::worst_slack_cmd max
+    incr swaps $round_swaps
+    if {!$round_swaps} {
+      break
     }
-    set keep [twin $old SL]
-    if {$keep eq "NULL"} {
-      set keep $old
-    }
-    $inst swapMaster $keep
-    puts "In-place repair: [$inst getName] kept the width of $before, now [$keep getName]"
   }
+  unset_clock_uncertainty -setup $pins
   sta::worst_slack_cmd max
+  return $swaps
 }
 
 # Slew in place: the driver of a pin over the limit takes its SLVT twin,
@@ -191,13 +210,12 @@ foreach inst [$block getInsts] {
 # and removes their wiring (run a2: the 4 nets of the one swapped cell
 # were left open, and sign-off's parasitics and LVS checks failed).
 global_route -start_incremental
-# repair_timing removes the wiring of every net of a cell that it resizes,
-# Vt swaps included (run a3: 8 nets, those of its 2 resized cells, were
-# open at sign-off), so it runs only where setup or the restart margin
-# misses. The hold swaps below use swapMaster, which keeps the wiring.
+# Every swap below uses swapMaster, which keeps the wiring. Setup swaps run
+# only where setup or the restart margin misses.
 set slow_scene [sta::find_scene slow]
+set setup_swaps 0
 if {[sta::worst_slack_scene $slow_scene max] < 0 || [restart_slack] < $restart_needed} {
-  repair_setup_in_place
+  set setup_swaps [repair_setup_in_place]
 }
 set hold_swaps [repair_hold_in_place $hold_setup_reserve]
 set slew_swaps [repair_slew_in_place]
@@ -208,7 +226,7 @@ foreach inst [$block getInsts] {
   }
 }
 set in_place [eco_figures]
-puts "After $swapped flavour swaps ($hold_swaps for hold, $slew_swaps for slew): $in_place"
+puts "After $swapped flavour swaps ($setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew): $in_place"
 report_corner_timing "routed, extracted, after the swaps in place" $timing
 
 # Repair with new cells routes its nets incrementally, every unchanged net
@@ -223,12 +241,16 @@ set route_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 if {![eco_needed] || !$route_repair} {
   set channel [open $summary w]
   puts $channel "before: $before"
-  puts $channel "flavour swaps in place: $swapped ($hold_swaps for hold, $slew_swaps for slew), no net rerouted"
+  puts $channel "flavour swaps in place: $swapped ($setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew), no net rerouted"
   puts $channel "after the swaps: $in_place"
   if {[eco_needed]} {
     puts $channel "still open: repair with new cells and routing is not run (ECO_ROUTE unset)"
   }
   close $channel
+  set unwired [unwired_nets]
+  if {[llength $unwired]} {
+    error "the swaps in place left [llength $unwired] signal nets without wiring: [lrange $unwired 0 9]"
+  }
   write_db $build_dir/5_3_eco.odb
   puts "Stage time [expr {[clock seconds] - $stage_start}] s"
   exit

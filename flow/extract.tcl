@@ -80,3 +80,20 @@ proc check_spef_annotation {} {
   }
   return $bare
 }
+
+# Signal nets of two pins or more that have no wiring, which extraction
+# would pass over. The stages that extract a routed database stop on any
+# (run rb2: the timing ECO's repair_timing left 29 nets without wiring, and
+# the final stage extracted and timed them on no wire).
+proc unwired_nets {} {
+  set unwired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unwired [$net getName]
+    }
+  }
+  return $unwired
+}

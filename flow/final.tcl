@@ -7,6 +7,10 @@ source [file join [file dirname [info script]] rvt.tcl]
 
 set stage_start [clock seconds]
 open_corner_stage 5_3_eco.odb
+set unwired [unwired_nets]
+if {[llength $unwired]} {
+  error "[llength $unwired] signal nets have no wiring: [lrange $unwired 0 9]"
+}
 
 # ---------------------------------------------------------------------------
 # Views
