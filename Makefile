@@ -66,7 +66,7 @@ signoff_b: revb_layout revb_src $(REVB_DESIGN)
 	$(REVB_SIGNOFF) -j $(THREADS) $(RECORD) --out $(BUILD)/signoff_revb > $(BUILD)/signoff_revb.log 2>&1; \
 	  status=$$?; tail -n 60 $(BUILD)/signoff_revb.log; \
 	  OWN_CHECK_ARGS="$(REVB_CHECK_ARGS)" \
-	  scripts/own_checks.sh signoff/pending $(BUILD)/checks_revb/logs $(OWN_CHECKS) || status=1; \
+	  scripts/own_checks.sh signoff/pending $(BUILD)/checks_revb/logs $(OWN_CHECKS) equiv_points || status=1; \
 	  exit $$status
 
 # ---------------------------------------------------------------------------

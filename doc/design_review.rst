@@ -116,8 +116,8 @@ E13   clarification   Video behaviour on a dropout restart read two   Section 12
 A reading of run a1's layout and reports gave the findings below. Each
 names the run that answers it and its state. The records are
 runs/a2_closure.rst, runs/a3_closure.rst, runs/a4_routed_eco.rst,
-runs/a8_rvt_hold.rst, runs/rb1_revb_route.rst and
-runs/l6_two_skew_figures.rst.
+runs/a8_rvt_hold.rst, runs/rb1_revb_route.rst, runs/rb2_revb_layout.rst
+and runs/l6_two_skew_figures.rst.
 
 ====  ==============================================  ==============================================================  ========
 No.   Finding                                         Fix and measure                                                 State
@@ -138,13 +138,17 @@ L3    The post-route ECO lost the routed wiring       Routed repair (eco_route.t
                                                       repairs in place, now with RVT twins for hold (run a8: last
                                                       hold miss closed). Every signal net routed again with clock
                                                       wiring kept (run rb1): about 2,900 M1 spacing markers stayed
-                                                      through three iterations, stopped
+                                                      through three iterations, stopped. Every net, clock nets
+                                                      too, routed again from the guides (run rb2, revision B):
+                                                      0 markers in 2 h 47 min, sign-off routing and DRC pass;
+                                                      revision A's chain still repairs in place only
 L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     open
                                                       in-place SLVT swap of the driver of each pin over the limit
                                                       (run a6); 30 scan-enable pins at FF (run a8) need new
                                                       buffers: the slew split on extracted wiring closed them in
                                                       run a4, whose routing failed sign-off; revision B's edit
-                                                      carries the split (run rb1, not routed)
+                                                      carries the split: met at every corner (run rb2); revision
+                                                      A (run a8) still has the 30 FF pins
 L5    Shift-mode hold missed by 281.5 ps on the raw   Shift SDC's hold repair in a session of its own after each      fixed
       resets                                          repair; run a2's shift hold at SS is its func miss at a
                                                       scan input (-3.6 ps), the resets are met

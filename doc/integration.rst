@@ -492,11 +492,11 @@ models and the checks made on them are given in doc/handoff_views.rst.
 9. Revisions
 ============
 
-Revision A is frozen and built (run a3). Revision B is the functional ECO,
+Revision A is frozen and built (run a8). Revision B is the functional ECO,
 which defines bits 31:24 of the control register as a dropout threshold
-(interface specification, section 12). Its function is built and tested;
-its layout is not built yet (run rb1, the edit on run a8 with every signal
-net routed again, was stopped in detailed routing; runs/rb1_revb_route.rst). The table below
+(interface specification, section 12). Its layout is run rb2: the edit on
+run a8's final database with every net routed again, then the timing ECO in
+place (runs/rb2_revb_layout.rst). The table below
 gives how the two differ.
 
 =============================  ====================================  ========================================
@@ -513,9 +513,13 @@ Layout change                                                        at most 300
                                                                      frozen
 =============================  ====================================  ========================================
 
-Both revisions are to have the same footprint, pins and port budgets, so the
-chip floorplan and constraints serve either. Revision B is not built, so its
-LEF has not yet been compared with that of revision A. An integrator selects a
+Both revisions have the same footprint, pins and port budgets, so the chip
+floorplan and constraints serve either: revision B's LEF abstract (``make
+handoff_b``, run rb2) equals revision A's (run a8) but for the header lines
+that name its source, and sign-off's ``[frozen]`` check found ports, pins,
+pin order and outline unchanged. The hand-off SDCs of the two differ only in
+the flip-flop clock pin to which the port budgets are referred, which the
+rerouted clock wiring of revision B moved. An integrator selects a
 revision by taking its own set of GDS, netlists, SPEF, Liberty and scan chain
 order. Because revision B adds flip-flops to the chains, the test program must
 match the revision. Software can tell the revisions apart by writing a value
@@ -523,8 +527,10 @@ other than 0 to bits 31:24 of the control register. Revision A returns 0 there
 in its configuration response, and revision B returns the value written.
 
 Revision B needs 50 ps of setup slack at SS on the restart-controlled loop
-endpoints of revision A. Run a3 leaves a worst slack of +72.5 ps over the
-110 such endpoints (``make restart_slack``; run a1: -0.3 ps).
+endpoints of revision A. Run a8 leaves a worst slack of +72.5 ps over the
+110 such endpoints (``make restart_slack``; run a1: -0.3 ps), and revision B
+(run rb2) keeps +64.0 ps with its restart term in place (``make restart_slack`` on
+run rb2).
 
 10. Estimates and open items
 ============================
@@ -573,7 +579,11 @@ Clock skew                           Read from the final stage's SPEF. An
 ---------------
 
 The sign-off of run a8 leaves the miss below, listed in signoff/pending,
-so the block is not signed off. It needs new buffers after routing; the
+so revision A is not signed off. Revision B (run rb2) meets it, since its
+edit carries the slew split; its sign-off fails only the equivalence
+check, which leaves four registers of the tag hash undecided within its
+fixed SAT budget (a ``tool:`` row in signoff/pending; the own check ``make
+equiv_points`` proves them equal), so revision B is not signed off either. It needs new buffers after routing; the
 routed repair closed it in run a4, but its routing failed sign-off's
 routing and DRC checks, and its incremental form stopped on two pins
 without access point in run a5 and had not converged in run a7

@@ -32,7 +32,8 @@ export DESIGN_JSON
 
 .PHONY: checks checks_bad scan_shift scan_shift_bad reset_check reset_check_bad \
         clock_report clock_report_bad idle_power idle_power_bad design_figures design_figures_bad \
-        restart_slack restart_slack_bad
+        restart_slack restart_slack_bad \
+        equiv_points equiv_points_bad
 
 checks: scan_shift reset_check clock_report idle_power design_figures restart_slack
 checks_bad: scan_shift_bad reset_check_bad clock_report_bad idle_power_bad design_figures_bad restart_slack_bad
@@ -136,3 +137,24 @@ restart_slack_bad: $(FINAL_DB)
 	cp $(FLOW_BUILD)/6_final.spef $(DAMAGED)/restart.spef
 	$(call expect_failure,CHECK_DB=$(DAMAGED)/restart.odb $(CHECK_OPENROAD) \
 	  scripts/restart_slack.tcl,$(CHECKS_BUILD)/restart_slack_bad.log,worst .* at u_ctx_path)
+
+# ---------------------------------------------------------------------------
+# Next-state equivalence of registers that sign-off's equiv leaves undecided
+# ---------------------------------------------------------------------------
+# Revision B: sign-off's equiv check leaves these four registers' next
+# states undecided (its SAT budget of 50,000 conflicts a point; the row in
+# signoff/pending), so this check proves them on its own: the final
+# netlist's cones against the resynthesized patched RTL's, every flop cut,
+# by ABC's cec with a budget of 5,000,000 conflicts (scripts/equiv_points.sh).
+EQUIV_GOLD      ?= $(BUILD)/revb/1_synth.v
+EQUIV_GATE      ?= $(BUILD)/revb/6_final.v
+EQUIV_REGISTERS ?= u_lookup.p2_signature[2]_reg u_lookup.p2_signature[31]_reg \
+                   u_lookup.p2_signature[3]_reg u_lookup.p2_signature[5]_reg
+
+equiv_points:
+	scripts/equiv_points.sh $(EQUIV_GOLD) $(EQUIV_GATE) $(CHECKS_BUILD)/equiv_points $(EQUIV_REGISTERS)
+
+# The gate's first two registers change places.
+equiv_points_bad:
+	$(call expect_failure,EQUIV_SWAP=1 scripts/equiv_points.sh $(EQUIV_GOLD) $(EQUIV_GATE) \
+	  $(CHECKS_BUILD)/equiv_points_bad $(EQUIV_REGISTERS),$(CHECKS_BUILD)/equiv_points_bad.log,NOT EQUIVALENT)

@@ -32,6 +32,7 @@ a6     2a68045  GDS, full sign-off     +4.4      0.0       -1.4 SS    0         
 a7     95db1fb  routed ECO, stopped                                                                a4_routed_eco.rst
 a8     36628ec  GDS, full sign-off     +4.4      0.0       +10.2 SS   0         0      17,803     a8_rvt_hold.rst
 rb1    90aa657  revision B, stopped                                                                rb1_revb_route.rst
+rb2    0cc6887  revision B, sign-off   +22.1     0.0       +6.4 FF    0         0      17,814     rb2_revb_layout.rst
 =====  =======  =====================  ========  ========  =========  ========  =====  =========  =========================
 
 The hold figures of runs b1, b2 and a1 are their worst in the func mode, at
@@ -39,7 +40,11 @@ FF, and those of runs a2, a3, a6 and a8 at SS. Run a8, run a3's routed
 database through the in-place ECO with three SLVT swaps and one RVT swap
 for hold, is revision A's current layout, in place of run a6. Run rb1 is
 revision B's edit on run a8 with every signal net routed again; it was
-stopped in detailed routing. Run a4's DRC column counts sign-off's routing markers (it failed
+stopped in detailed routing. Run rb2 is revision B's layout: the same edit
+with every net, clock nets too, routed again, then the timing ECO in place;
+its sign-off failed only equivalence (four registers undecided by the
+check, a ``tool:`` row in signoff/pending), and its hold figure is its
+worst, at FF. Run a4's DRC column counts sign-off's routing markers (it failed
 routing and DRC); runs a5 and a7 stopped in detailed routing. Run a2's figures are the final stage's; its
 sign-off failed equivalence (a fault of the scan order, now fixed), so its
 layout is not a result. Run a1 also misses hold in the shift mode by 281.5 ps on the raw resets

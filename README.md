@@ -42,31 +42,33 @@ Revision A's figures are those of run a8: run a3's routed database (flow
 of commit 9463cdb, runs/a3_closure.rst) through the in-place ECO stage of
 commit e9133a8 and the final stage of commit 36628ec (runs/a8_rvt_hold.rst),
 signed off at commit 6dc0ff8, which recorded `runs/signoff.csv`.
-Revision B has no layout yet (run rb1 was stopped in detailed routing,
-runs/rb1_revb_route.rst), so it has function figures only (`make
-revb_function`, commit 2c29aed and later).
+Revision B's figures are those of run rb2 (runs/rb2_revb_layout.rst):
+revision B's edit on run a8's final database with every net routed again
+(commit 46f2f00), its in-place timing ECO and final stage (commit 0cc6887),
+signed off at commit 0cc6887, which recorded the `greenbrier-revb` rows of
+`runs/signoff.csv`.
 
 | Target (specification) | Limit | Revision A, run a8 | Revision B | Source |
 |---|---|---|---|---|
 | Throughput, descriptors per 1,000 cycles | at least 937 | 937.5 | 937.5 | signoff bench |
 | Verdict latency, cycles | at most 8 | 6 | 6 | signoff bench |
-| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +4.4 ps (TT +154.1, FF +210.4) | no layout | signoff slack |
-| Hold, func and shift modes | 0 ps | +10.2 ps at SS, +7.7 TT, +7.4 FF | no layout | signoff slack |
-| Setup on restart-controlled loop endpoints | at least 50 ps | +72.5 ps | no layout | `make restart_slack` |
-| Slew (Liberty limit) | 320 ps | met at SS and TT; 30 scan-enable pins over at FF (333.6 ps), open | no layout | signoff electrical |
-| Skew within clk_core | 80 ps | 69.9 ps SS, 54.8 TT, 46.7 FF | no layout | `make clock_report` |
-| Idle power over full load | at most 15% | 13.9% (2.512 of 18.109 mW, standard cells at TT) | no layout | `make idle_power` |
-| Static IR drop per rail | 3% | 1.43% (10.0 mV) | no layout | signoff ir |
-| Power on the workload | | 59.1 mW (macros 41.0 mW, read in run a3) | no layout | signoff power |
-| SLVT share of cells | at most 32% | 4.0% (and 1 RVT cell, the rest LVT) | no layout | `make design_figures` |
-| Cells | planned 50,000, ceiling 100,000 | 78,169 synthesized, 85,028 placed after routing (and 5,282 taps) | no layout | signoff size, final stage |
-| Utilization at 1.5:1 | 54% | 52.4% of a 225.774 x 150.390 um core | no layout | `make design_figures` |
-| Pin sides | as specified | met | no layout | `make design_figures` |
-| Signals M1 to M7, power M8 and M9 | as specified | met, 0 routing violations | no layout | signoff routing |
-| DRC and LVS | clean | passed (DRC on 77 of 384 windows) | no layout | signoff drc and lvs |
+| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +4.4 ps (TT +154.1, FF +210.4) | +22.1 ps (TT +152.8, FF +210.0) | signoff slack |
+| Hold, func and shift modes | 0 ps | +10.2 ps at SS, +7.7 TT, +7.4 FF | +7.6 ps at SS, +7.5 TT, +6.4 FF | signoff slack |
+| Setup on restart-controlled loop endpoints | at least 50 ps | +72.5 ps | +64.0 ps | `make restart_slack` |
+| Slew (Liberty limit) | 320 ps | met at SS and TT; 30 scan-enable pins over at FF (333.6 ps), open | met at every corner | signoff electrical |
+| Skew within clk_core | 80 ps | 69.9 ps SS, 54.8 TT, 46.7 FF | 69.9 ps SS, 55.4 TT, 47.4 FF | `make clock_report` |
+| Idle power over full load | at most 15% | 13.9% (2.512 of 18.109 mW, standard cells at TT) | 13.9% (2.527 of 18.131 mW) | `make idle_power` |
+| Static IR drop per rail | 3% | 1.43% (10.0 mV) | 1.43% (10.0 mV) | signoff ir |
+| Power on the workload | | 59.1 mW (macros 41.0 mW, read in run a3) | 59.1 mW (macros 41.0 mW) | signoff power |
+| SLVT share of cells | at most 32% | 4.0% (and 1 RVT cell, the rest LVT) | 4.1% (3,503 cells; 1 RVT cell, the rest LVT) | `make design_figures` |
+| Cells | planned 50,000, ceiling 100,000 | 78,169 synthesized, 85,028 placed after routing (and 5,282 taps) | 78,119 synthesized, 85,082 placed (and 5,282 taps) | signoff size, final stage |
+| Utilization at 1.5:1 | 54% | 52.4% of a 225.774 x 150.390 um core | 52.5% | `make design_figures` |
+| Pin sides | as specified | met | met | `make design_figures` |
+| Signals M1 to M7, power M8 and M9 | as specified | met, 0 routing violations | met, 0 routing violations | signoff routing |
+| DRC and LVS | clean | passed (DRC on 77 of 384 windows) | passed | signoff drc and lvs |
 | Bench coverage, lines and branches | 90% | 99.8% and 98.9% | 99.8% and 98.9% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| ECO cells added or moved | at most 300 | | no layout (run rb1's edit before routing: 104 added, with 19 slew buffers and 18 repair buffers) | `signoff/greenbrier_eco.toml` goal |
+| ECO cells added or moved | at most 300 | | 104 added (with 19 slew buffers and 18 repair buffers), 0 moved; 49 resized, 50 tie cells removed | `signoff/greenbrier_eco.toml` goal, frozen |
 
 ## Status
 
@@ -75,8 +77,21 @@ with one class of miss, listed in `signoff/pending` with its figure and
 cause: 30 scan-enable pins over the slew limit at FF (func and shift
 modes), which need new buffers after routing. Slack passes in both modes
 at every corner, as do the other 26 checks, DRC, LVS, equivalence and
-gate-level simulation among them, and every own check passes. Revision B has no layout and no
-sign-off. Release 1.0 has not been declared.
+gate-level simulation among them, and every own check passes.
+
+Revision B's sign-off (run rb2) passes 28 checks, slack and electrical
+among them (its edit carries the slew split that closes revision A's FF
+pins), and fails only `equiv`: the check leaves 4 of 17,822 registers'
+next states undecided (tag-hash XOR trees) within its fixed budget of
+50,000 SAT conflicts a point, which `patience` does not raise. That item is
+a `tool:` row in `signoff/pending`, and the own check `make equiv_points`
+stands in for it: it proves those four next states equal on the final and
+the resynthesized netlists with every flip-flop cut (runs/rb2_revb_layout.rst).
+Revision B is therefore not signed off either (sign-off printed SIGNOFF
+FAIL before the row was written). Release 1.0 has not been declared: a
+clean-checkout `make signoff` of both revisions has not been run; by the
+stage times of runs a3 and rb2 (detailed routing 2 h 2 min and 2 h 47 min,
+sign-off about 25 min each) it takes well over six hours on this machine.
 
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
@@ -112,32 +127,35 @@ that had no access point; the cause was not found. With those pins' nets
 freed too (run a7, `ECO_FREE_NETS`) the router's first iteration named no
 pin without access point, but it took 30 minutes and left 7,034 markers,
 and the run was stopped at the end of the session (runs/a4_routed_eco.rst).
-Routing every signal net again with the clock wiring kept (run rb1,
-`ECO_ROUTE_ALL=1`) left about 2,900 M1 spacing markers through three
-iterations while the others fell to 2,153; it was stopped
-(runs/rb1_revb_route.rst).
-`repair_timing` removes the wiring of the cells it resizes, so the stage
-calls it only where setup misses.
+Routing every signal net again with the clock wiring kept (run rb1)
+left about 2,900 M1 spacing markers, nearly all naming a kept clock net,
+through three iterations (runs/rb1_revb_route.rst). Routing every net
+again, clock nets too, from the route guides (`ECO_ROUTE_ALL=1`, run rb2)
+converged like the main routing stage (25,833 markers after the first
+iteration, 0 after the seventh, 2 h 47 min) with skew within 0.7 ps of run
+a8's. Since run rb2 the setup repair in place also uses `swapMaster`:
+`repair_timing` removed the wiring of the cells it swapped (29 nets in run
+rb2's first ECO stage, found when the final stage's SPEF lacked them), and
+the in-place ECO and the final stage now stop on any net without wiring.
 
 **Revision B.** Its RTL and bench pass `make revb_bench` and `make
 revb_function` (lock, design, bench 16/16, coverage 99.8% of lines and
 98.9% of branches, mutants 29 of 30 and 19 of 20). Its plan (eco/plan.rst)
 was reviewed and the findings are in doc/design_review.rst. The netlist
-edit ran on run a2's routed database in a trial, on run a4's final database
-up to its routing, and (run rb1) on run a8's final database: 104 cells
-added (with 19 slew buffers that close revision A's FF slew pins on
-extracted wiring and 18 repair buffers), chain 0 from 2,214 to 2,222
-flops, every signal net routed again with the clock wiring kept. Run rb1's
-routing did not converge in three iterations (M1 spacing markers against
-the kept wiring, above) and was stopped, so no revision B layout exists.
+edit (run rb2) on run a8's final database added 104 cells (with 19 slew
+buffers that close revision A's FF slew pins and 18 repair buffers on the
+new logic), moved none, grew chain 0 from 2,214 to 2,222 flops and routed
+every net again; the in-place ECO then gave 49 cells their SLVT twins (setup
+at SS from -30.7 ps, on the new restart term, to +22.1 ps).
 `signoff/greenbrier_eco.toml` (name `greenbrier-revb`) holds its sign-off:
 the locked limits, `[frozen]` against revision A's final database, at most
 300 cells added or moved, and equivalence to the patched RTL.
 
 **Hand-off views.** `make handoff_a` built every view of revision A from
 run a8 (three SPEFs, LEF, netlists with and without supply pins, Liberty at
-SS, TT and FF, both SDCs and the GDS, with checksums; doc/handoff_views.rst);
-revision B's views wait for its layout.
+SS, TT and FF, both SDCs and the GDS, with checksums; doc/handoff_views.rst),
+and `make handoff_b` every view of revision B from run rb2 (its LEF equals
+revision A's but for the header lines that name the source).
 
 The cell count is well above the planned 50,000 even at the smallest
 `PROFILE_ENTRIES` (16): the report path's 16-entry request queue and
@@ -148,7 +166,10 @@ The project's own checks (`make checks`, each with a `_bad` target that
 shows it failing on a damaged input) cover what sign-off does not measure:
 scan shift through all 9 chains, a four-state reset check, skew and clock
 slew per corner, idle power, SLVT share, utilization, outline and pin
-sides, and the setup margin of the restart-controlled endpoints. The SDC
+sides, and the setup margin of the restart-controlled endpoints. For
+revision B, `make equiv_points` stands in for the four registers that
+sign-off's equivalence check leaves undecided (the `tool:` row in
+`signoff/pending`). The SDC
 sets no clock-path slew limit, so the clock slew is only reported.
 
 ## Tools
