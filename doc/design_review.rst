@@ -116,8 +116,8 @@ E13   clarification   Video behaviour on a dropout restart read two   Section 12
 A reading of run a1's layout and reports gave the findings below. Each
 names the run that answers it and its state. The records are
 runs/a2_closure.rst, runs/a3_closure.rst, runs/a4_routed_eco.rst,
-runs/a8_rvt_hold.rst, runs/rb1_revb_route.rst, runs/rb2_revb_layout.rst
-and runs/l6_two_skew_figures.rst.
+runs/a8_rvt_hold.rst, runs/rb1_revb_route.rst, runs/rb2_revb_layout.rst,
+runs/l6_two_skew_figures.rst and runs/l8_route_markers.rst.
 
 ====  ==============================================  ==============================================================  ========
 No.   Finding                                         Fix and measure                                                 State
@@ -157,7 +157,13 @@ L6    Two skew figures (100.2 and 69.5 ps)            The own clock report extra
 L7    Floorplan against the data flow                 The worst paths at placement do not run between the loop and    not done
                                                       the queue, so no region was written; margins took the step
 L8    First routing iteration left 25,742             Fewer hold cells and freer M2 and M3 left 25,598 (run a2) and   open
-      violations on M2                                25,214 (run a3); the cause was not found
+      violations on M2                                25,214 (run a3). Mapped (make route_markers): half the markers
+                                                      lie in the fifth of the core above 65% local utilization,
+                                                      mostly M2 pin access; 98.8% of the cells they name are
+                                                      flip-flops, none a hold cell; scan-enable nets of about 80
+                                                      loads are the signal nets most named. The fix (flop padding
+                                                      or lower local density, smaller scan-enable fanout) changes
+                                                      placement and was not run
 ====  ==============================================  ==============================================================  ========
 
 Run a2 itself failed equivalence: the scan order moved a buffer that drove

@@ -44,7 +44,9 @@ stopped in detailed routing. Run rb2 is revision B's layout: the same edit
 with every net, clock nets too, routed again, then the timing ECO in place;
 its sign-off failed only equivalence (four registers undecided by the
 check, a ``tool:`` row in signoff/pending), and its hold figure is its
-worst, at FF. Run a4's DRC column counts sign-off's routing markers (it failed
+worst, at FF. The first routing iteration of run a3's global-route
+database was run again alone to map its markers (design review L8,
+l8_route_markers.rst). Run a4's DRC column counts sign-off's routing markers (it failed
 routing and DRC); runs a5 and a7 stopped in detailed routing. Run a2's figures are the final stage's; its
 sign-off failed equivalence (a fault of the scan order, now fixed), so its
 layout is not a result. Run a1 also misses hold in the shift mode by 281.5 ps on the raw resets
