@@ -208,14 +208,16 @@ stops at placement. Other targets:
 | `make bench` | sign-off lock, design and bench checks only |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, restarting from the last checkpoint whose inputs changed |
 | `make cts`, `make route`, `make final` | clock tree, global and detailed routing, final netlist, DEF and GDS |
-| `make eco` | timing ECO on the routed database, in the chain to the final stage (in place, Vt twins only; `ECO_ROUTE=1` adds repair with new cells and their routing, `ECO_ROUTE_ALL=1` routes every signal net again; neither has yet passed sign-off) |
-| `make revb_layout` | revision B's netlist ECO (with the slew split), routing of every signal net, final database and GDS in `build/revb` |
+| `make eco` | timing ECO on the routed database, in the chain to the final stage (in place, Vt twins by `swapMaster` only; `ECO_ROUTE=1` adds repair with new cells and their routing, `ECO_ROUTE_ALL=1` routes every net again from its guides, which revision B uses (run rb2); on revision A neither has been run to sign-off) |
+| `make revb_layout` | revision B's netlist ECO (with the slew split) and routing of every net, then extraction, the timing ECO in place, final database and GDS in `build/revb` |
 | `make revb_src`, `make revb_bench`, `make revb_function`, `make revb_synth` | revision B: patched copy in `build/revb`, its bench, coverage and mutants, its netlist |
 | `make handoff` | hand-off views of each revision (doc/handoff_views.rst) |
 | `make power_sources` | the supply feed points of `signoff/greenbrier.toml`, from the floorplan |
 | `make early` | `signoff run --early` on the placed database |
 | `make check` | floorplan and scan targets on the placed database |
 | `make checks`, `make checks_bad` | the project's own checks, and each one failing on a damaged input |
+| `make equiv_points`, `make equiv_points_bad` | revision B: the next states of the registers that sign-off's equiv leaves undecided, proved with every flop cut |
+| `make route_markers` | the detailed router's first iteration alone on the global-route database, its markers read and drawn (`runs/route_markers.png`) |
 | `make picture`, `make final_picture` | the placement and final-layout pictures in `runs/` |
 
 `build/` holds every generated file and is not committed.
