@@ -13,7 +13,7 @@ REVB_LAYOUT   ?= $(BUILD_REVB)
 # revisions end through the same stages. That make must not see the rule
 # below, which shares its target there.
 revb_layout: $(REVB_LAYOUT)/5_2_route.odb
-	$(MAKE) --no-print-directory FLOW_BUILD=$(REVB_LAYOUT) -o $(REVB_LAYOUT)/5_2_route.odb \
+	$(MAKE) --no-print-directory FLOW_BUILD=$(REVB_LAYOUT) ECO_ROUTE_STAGE=0 -o $(REVB_LAYOUT)/5_2_route.odb \
 	  $(REVB_LAYOUT)/6_final.odb $(REVB_LAYOUT)/6_final.gds
 
 ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(REVB_LAYOUT)))

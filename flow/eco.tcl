@@ -9,13 +9,20 @@ source [file join [file dirname [info script]] rvt.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] eco_slew.tcl]
 
+# ECO_INPUT and ECO_OUTPUT name the databases (5_2_route and 5_3_eco unless
+# set): revision A's chain runs the stage twice, routing in the first
+# (ECO_ROUTE=1, output 5_3_1_eco_route) and in place in the second on that
+# output's extraction (flow.mk). Reports carry the output's name.
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+
 set stage_start [clock seconds]
-open_corner_stage 5_2_route.odb
+open_corner_stage $eco_input.odb
 read_rvt_views
 
 set block   [ord::get_db_block]
-set timing  $report_dir/5_3_eco_timing.rpt
-set summary $report_dir/5_3_eco_summary.rpt
+set timing  $report_dir/${eco_output}_timing.rpt
+set summary $report_dir/${eco_output}_summary.rpt
 file delete $timing $summary
 
 # ---------------------------------------------------------------------------
@@ -25,11 +32,11 @@ file delete $timing $summary
 # (route_extract.tcl), because extraction drops the router's patches from
 # the wiring that the ECO keeps. The SPEF goes in ahead of the SDC, whose
 # port budgets count from the clock arrival in hand.
-read_routed_spef $build_dir/5_2_route.spef [dict keys $timing_corners]
+read_routed_spef $build_dir/$eco_input.spef [dict keys $timing_corners]
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-read_routed_spef $build_dir/5_2_route.spef [dict keys $timing_corners]
+read_routed_spef $build_dir/$eco_input.spef [dict keys $timing_corners]
 set_flow_parasitics
 report_corner_timing "routed, extracted, before the ECO" $timing
 
@@ -64,7 +71,7 @@ if {![eco_needed]} {
   puts $channel "before: $before"
   puts $channel "timing met on the routed database, no ECO"
   close $channel
-  write_db $build_dir/5_3_eco.odb
+  write_db $build_dir/$eco_output.odb
   puts "Stage time [expr {[clock seconds] - $stage_start}] s"
   exit
 }
@@ -233,10 +240,12 @@ report_corner_timing "routed, extracted, after the swaps in place" $timing
 # keeping its wiring (eco_route.tcl; with ECO_ROUTE_ALL=1 every signal net
 # is routed again), and a session of its own then runs the router's check
 # over their tiles on the coarse grid that sign-off's routing check uses.
-# It runs only with ECO_ROUTE=1: on run a3's routed database it stopped
-# with DRT-1231 (no access point) on two scan-enable pins in every attempt
-# of run a5, and run a7's first iteration took 30.5 min and left 7,034
-# markers (runs/a4_routed_eco.rst), so the chain keeps the swaps in place.
+# It runs only with ECO_ROUTE=1. Beside kept wiring it stopped on run a3's
+# routed database with DRT-1231 (no access point) on two scan-enable pins
+# in every attempt of run a5, and run a7's first iteration took 30.5 min
+# and left 7,034 markers (runs/a4_routed_eco.rst); revision A's chain
+# therefore runs it with ECO_ROUTE_ALL=1 and then once more in place on
+# its extraction (flow.mk, ECO_ROUTE_STAGE).
 set route_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 if {![eco_needed] || !$route_repair} {
   set channel [open $summary w]
@@ -251,7 +260,7 @@ if {![eco_needed] || !$route_repair} {
   if {[llength $unwired]} {
     error "the swaps in place left [llength $unwired] signal nets without wiring: [lrange $unwired 0 9]"
   }
-  write_db $build_dir/5_3_eco.odb
+  write_db $build_dir/$eco_output.odb
   puts "Stage time [expr {[clock seconds] - $stage_start}] s"
   exit
 }
@@ -286,7 +295,7 @@ foreach net [$block getNets] {
 # extracted parasitics are read again over the estimate, so that every
 # unchanged net keeps them.
 estimate_parasitics -placement
-read_routed_spef $build_dir/5_2_route.spef [dict keys $timing_corners]
+read_routed_spef $build_dir/$eco_input.spef [dict keys $timing_corners]
 global_route -start_incremental
 split_slew_loads $design_margin
 repair_design -slew_margin $design_margin -cap_margin $design_margin
@@ -339,13 +348,13 @@ foreach net [$block getNets] {
 }
 # Pins that moved to another net, for the routing's halo.
 eco_note_moved_pins $pins_before
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_output}_congestion.rpt
 puts "ECO changed or added [dict size $changed] cells, $rerouted nets to route"
 
 # ---------------------------------------------------------------------------
 # Fill and routing
 # ---------------------------------------------------------------------------
-set routed [eco_route $report_dir/5_3_eco_drc.rpt $report_dir/5_3_eco_antennas.rpt [dict keys $changed]]
+set routed [eco_route $report_dir/${eco_output}_drc.rpt $report_dir/${eco_output}_antennas.rpt [dict keys $changed]]
 set route_time [dict get $routed seconds]
 set violations [dict get $routed violations]
 puts "Routing violations after the ECO: $violations"
@@ -360,8 +369,8 @@ puts $channel "after: see 6_final_timing.rpt (extracted in the final stage)"
 close $channel
 
 if {$violations} {
-  write_db $build_dir/5_3_eco_violations.odb
+  write_db $build_dir/${eco_output}_violations.odb
   error "$violations routing violations remain after the ECO"
 }
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$eco_output.odb
 puts "Stage time [expr {[clock seconds] - $stage_start}] s"

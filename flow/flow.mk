@@ -154,14 +154,38 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(SIGNATURES)/detail_rout
 	  -log $(FLOW_BUILD)/logs/5_2_route.log flow/detail_route.tcl
 
 # The routed database is extracted in a session of its own, and the timing
-# ECO repairs and routes again only where a corner misses. It routes on
-# eight threads too, keeping the wiring of every unchanged net.
+# ECO (flow/eco.tcl) repairs only where a corner misses.
+#
+# ECO_ROUTE_STAGE=1 (revision A): the ECO runs twice. Its first run repairs
+# with new cells (the slew split on extracted wiring, design, setup and hold
+# repair) and routes every net again from its guides (ECO_ROUTE_ALL, as
+# revision B's edit does: run rb2 converged to 0 markers), on eight
+# threads; its result is extracted, and the second run swaps Vt twins in
+# place on that extraction, keeping every wire. ECO_ROUTE_STAGE=0
+# (revision B's inner make, eco/eco_layout.mk, whose routing comes from the
+# edit) runs the in-place ECO alone on the routed database.
+ECO_ROUTE_STAGE ?= 1
+
 $(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb $(SIGNATURES)/route_extract
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_route_extract.log flow/route_extract.tcl
 
+ifeq ($(ECO_ROUTE_STAGE),1)
+$(FLOW_BUILD)/5_3_1_eco_route.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(SIGNATURES)/eco
+	ECO_ROUTE=1 ECO_ROUTE_ALL=1 ECO_OUTPUT=5_3_1_eco_route \
+	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(FLOW_BUILD)/logs/5_3_1_eco_route.log flow/eco.tcl
+
+$(FLOW_BUILD)/5_3_1_eco_route.spef: $(FLOW_BUILD)/5_3_1_eco_route.odb $(SIGNATURES)/route_extract
+	EXTRACT_INPUT=5_3_1_eco_route $(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/5_3_1_eco_route_extract.log flow/route_extract.tcl
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_1_eco_route.odb $(FLOW_BUILD)/5_3_1_eco_route.spef $(SIGNATURES)/eco
+	ECO_INPUT=5_3_1_eco_route FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
+else
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(SIGNATURES)/eco
 	FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
+endif
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(SIGNATURES)/final
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
