@@ -72,7 +72,22 @@ signoff_b: revb_layout revb_src $(REVB_DESIGN)
 # ---------------------------------------------------------------------------
 # What CI runs
 # ---------------------------------------------------------------------------
-test: function revb_bench early check check_floorplan_damaged
+# Two chains side by side: the function checks of both revisions (signoff's
+# mutants on THREADS jobs) beside synthesis and placement (four threads),
+# then the three checks of the placed database together. Run one after the
+# other, the targets took 26 min 43 s on a clean clone of a447886.
+.PHONY: test_function_chain test_place_chain
+
+test:
+	$(MAKE) --no-print-directory -j 2 test_function_chain test_place_chain
+
+test_function_chain:
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory revb_bench
+
+test_place_chain:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory -j 3 early check check_floorplan_damaged
 
 clean:
 	rm -rf $(BUILD)/greenbrier $(BUILD)/signoff_*
