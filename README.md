@@ -186,9 +186,12 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the sign-off tool's lock, design, bench, coverage (90% of lines and
-branches) and mutant checks, revision B's lock, design and bench checks, the
-flow through placement, `signoff run
---early` on the placed database and the floorplan check. The whole sign-off
+branches) and mutant checks, then revision B's lock, design and bench
+checks; beside them the flow through placement, then `signoff run --early`
+on the placed database, the floorplan check and its damaged-copy check
+together. `.ci/run` on a clean clone of commit 69d3f30 took 17 min 26 s
+(exit 0, beside an 8-thread routing run); run one after the other, the same
+targets took 26 min 43 s at a447886. The whole sign-off
 is
 
     make signoff
@@ -208,7 +211,7 @@ stops at placement. Other targets:
 | `make bench` | sign-off lock, design and bench checks only |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, restarting from the last checkpoint whose inputs changed |
 | `make cts`, `make route`, `make final` | clock tree, global and detailed routing, final netlist, DEF and GDS |
-| `make eco` | timing ECO on the routed database, in the chain to the final stage (in place, Vt twins by `swapMaster` only; `ECO_ROUTE=1` adds repair with new cells and their routing, `ECO_ROUTE_ALL=1` routes every net again from its guides, which revision B uses (run rb2); on revision A neither has been run to sign-off) |
+| `make eco` | timing ECO on the routed database, in the chain to the final stage: revision A's runs twice, first with repair by new cells (slew split, design, setup and hold repair) and every net routed again from its guides (`5_3_1_eco_route.odb`), then Vt swaps in place by `swapMaster` on that database's extraction; revision B's runs in place only, its routing coming from the edit |
 | `make revb_layout` | revision B's netlist ECO (with the slew split) and routing of every net, then extraction, the timing ECO in place, final database and GDS in `build/revb` |
 | `make revb_src`, `make revb_bench`, `make revb_function`, `make revb_synth` | revision B: patched copy in `build/revb`, its bench, coverage and mutants, its netlist |
 | `make handoff` | hand-off views of each revision (doc/handoff_views.rst) |
