@@ -116,8 +116,9 @@ E13   clarification   Video behaviour on a dropout restart read two   Section 12
 A reading of run a1's layout and reports gave the findings below. Each
 names the run that answers it and its state. The records are
 runs/a2_closure.rst, runs/a3_closure.rst, runs/a4_routed_eco.rst,
-runs/a8_rvt_hold.rst, runs/rb1_revb_route.rst, runs/rb2_revb_layout.rst,
-runs/l6_two_skew_figures.rst and runs/l8_route_markers.rst.
+runs/a8_rvt_hold.rst, runs/a9_eco_route.rst, runs/rb1_revb_route.rst,
+runs/rb2_revb_layout.rst, runs/l6_two_skew_figures.rst and
+runs/l8_route_markers.rst.
 
 ====  ==============================================  ==============================================================  ========
 No.   Finding                                         Fix and measure                                                 State
@@ -140,15 +141,18 @@ L3    The post-route ECO lost the routed wiring       Routed repair (eco_route.t
                                                       wiring kept (run rb1): about 2,900 M1 spacing markers stayed
                                                       through three iterations, stopped. Every net, clock nets
                                                       too, routed again from the guides (run rb2, revision B):
-                                                      0 markers in 2 h 47 min, sign-off routing and DRC pass;
-                                                      revision A's chain still repairs in place only
-L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     open
+                                                      0 markers in 2 h 47 min, sign-off routing and DRC pass.
+                                                      Revision A's chain now does the same in a first ECO stage
+                                                      and swaps in place on its extraction (run a9: 0 markers
+                                                      in 2 h 41 min, SIGNOFF PASS). Open: the routed pass keeps
+                                                      no wiring of unchanged nets; only the in-place pass does
+L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     fixed
                                                       in-place SLVT swap of the driver of each pin over the limit
                                                       (run a6); 30 scan-enable pins at FF (run a8) need new
                                                       buffers: the slew split on extracted wiring closed them in
-                                                      run a4, whose routing failed sign-off; revision B's edit
-                                                      carries the split: met at every corner (run rb2); revision
-                                                      A (run a8) still has the 30 FF pins
+                                                      run a4, whose routing failed sign-off; with every net
+                                                      routed again after it, met at every corner in revision B
+                                                      (run rb2) and revision A (run a9: worst 293.0 ps at FF)
 L5    Shift-mode hold missed by 281.5 ps on the raw   Shift SDC's hold repair in a session of its own after each      fixed
       resets                                          repair; run a2's shift hold at SS is its func miss at a
                                                       scan input (-3.6 ps), the resets are met

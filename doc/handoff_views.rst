@@ -116,10 +116,12 @@ The views rest on the following estimates:
 ===================
 
 The views of revision A were written from run a1's final database and
-checked as below. Revision B's views were written from run rb2's final
-database (``make handoff_b``); the checks below were not run on them. Its
-LEF abstract was compared with revision A's of run a8: equal but for the
-header lines that name the source.
+checked as below; ``make handoff_a`` wrote them again from run a8's and
+then from run a9's final database (revision A's current layout), and the
+checks below were not run on those. Revision B's views were written from
+run rb2's final database (``make handoff_b``); the checks below were not
+run on them either. Its LEF abstract was compared with revision A's of run
+a8: equal but for the header lines that name the source.
 
 =====================  ======================================================================
 View                   Check and result

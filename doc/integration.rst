@@ -18,11 +18,12 @@ bus.
 The block is one flat ASAP7 layout with a single supply. Measured figures in
 this datasheet come from run a1, the first full pass to GDS, built with the
 flow of commit 916acf7 and recorded in runs/a1_first_pass.rst, unless a
-table names run a3 or run a8. Run a8, the current layout of revision A,
-is run a3's routed database with three cells swapped in place to their
-SLVT twins and one to its RVT twin (runs/a3_closure.rst,
-runs/a8_rvt_hold.rst). Floorplan, ports, pins and grid are the same in all
-three runs. Each table says where its figures were read. The main facts are given
+table names run a3, run a8 or run a9. Run a9, the current layout of
+revision A, is run a3's routed database through the timing ECO: 19 slew
+buffers and one resized cell, every net routed again, then Vt swaps in
+place (runs/a3_closure.rst, runs/a9_eco_route.rst); run a8 was the same
+database with its swaps in place only (runs/a8_rvt_hold.rst). Floorplan,
+ports, pins and grid are the same in all four runs. Each table says where its figures were read. The main facts are given
 in the table below.
 
 =========================  ======================================================
@@ -32,14 +33,15 @@ Die                        230.094 x 154.710 um (35,598 um2), origin at the
                            south-west corner
 Core                       225.774 x 150.390 um, 2.16 um inside the die edge
                            on every side
-Contents (run a8)          85,028 standard cells, 5,282 taps and 14
+Contents (run a9)          85,047 standard cells, 5,282 taps and 14
                            ``fakeregfile_128x64`` macros
 Clocks                     ``clk_core`` and ``clk_tod``, asynchronous (section 3)
 Supply                     one domain, ``VDD`` and ``VSS``, pins on M9
 Corners                    SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 Layers used                M1 to M9 (section 7)
 Revision                   A, RTL frozen at commit fb9f4eb (section 9)
-Sign-off                   not signed off after run a8 (section 10)
+Sign-off                   revision A: SIGNOFF PASS (run a9); revision B:
+                           not signed off (section 10)
 =========================  ======================================================
 
 2. Ports
@@ -492,11 +494,12 @@ models and the checks made on them are given in doc/handoff_views.rst.
 9. Revisions
 ============
 
-Revision A is frozen and built (run a8). Revision B is the functional ECO,
+Revision A is frozen and built (run a9). Revision B is the functional ECO,
 which defines bits 31:24 of the control register as a dropout threshold
 (interface specification, section 12). Its layout is run rb2: the edit on
-run a8's final database with every net routed again, then the timing ECO in
-place (runs/rb2_revb_layout.rst). The table below
+run a8's final database (revision A's layout before run a9) with every net
+routed again, then the timing ECO in place (runs/rb2_revb_layout.rst); it
+has not yet been made again on run a9's database. The table below
 gives how the two differ.
 
 =============================  ====================================  ========================================
@@ -527,7 +530,8 @@ other than 0 to bits 31:24 of the control register. Revision A returns 0 there
 in its configuration response, and revision B returns the value written.
 
 Revision B needs 50 ps of setup slack at SS on the restart-controlled loop
-endpoints of revision A. Run a8 leaves a worst slack of +72.5 ps over the
+endpoints of revision A. Run a9 leaves a worst slack of +73.1 ps (run a8:
++72.5 ps) over the
 110 such endpoints (``make restart_slack``; run a1: -0.3 ps), and revision B
 (run rb2) keeps +64.0 ps with its restart term in place (``make restart_slack`` on
 run rb2).
@@ -578,26 +582,19 @@ Clock skew                           Read from the final stage's SPEF. An
 10.2 Open items
 ---------------
 
-The sign-off of run a8 leaves the miss below, listed in signoff/pending,
-so revision A is not signed off. Revision B (run rb2) meets it, since its
-edit carries the slew split; its sign-off fails only the equivalence
-check, which leaves four registers of the tag hash undecided within its
-fixed SAT budget (a ``tool:`` row in signoff/pending; the own check ``make
-equiv_points`` proves them equal), so revision B is not signed off either. It needs new buffers after routing; the
-routed repair closed it in run a4, but its routing failed sign-off's
-routing and DRC checks, and its incremental form stopped on two pins
-without access point in run a5 and had not converged in run a7
-(runs/a4_routed_eco.rst). Run a6's hold miss at ``scan_in[2]`` (-1.4 ps at
-SS) is closed in run a8 by the RVT twin of its input buffer (+10.2 ps).
+The sign-off of run a9 passes every check of revision A (SIGNOFF PASS,
+runs/a9_eco_route.rst): run a8's one open class, 30 scan-enable pins over
+the 320 ps slew limit at FF (worst 333.6 ps), is closed by the ECO's slew
+split with every net routed again (worst 293.0 ps at FF), and no row for
+revision A is left in signoff/pending. Run a6's hold miss at
+``scan_in[2]`` (-1.4 ps at SS) was closed in run a8 by the RVT twin of its
+input buffer.
 
-==================================  ============================================
-Miss                                Run a8
-==================================  ============================================
-Slew against the Liberty limit      30 scan-enable pins over 320 ps at FF,
-                                    worst 333.6 ps; met at SS and TT (run a3's
-                                    clock-gate enable at 321.8 ps at SS is
-                                    closed by an SLVT swap of its driver)
-==================================  ============================================
+Revision B (run rb2, on run a8) is not signed off: its sign-off fails only
+the equivalence check, which leaves four registers of the tag hash
+undecided within its fixed SAT budget (a ``tool:`` row in signoff/pending;
+the own check ``make equiv_points`` proves them equal). It also has to be
+made again on run a9's final database, since it starts from revision A's.
 
 Run a1's setup miss at SS, its hold misses at FF, its shift-mode hold misses
 on the raw resets and all but one of its 58 slew pins at SS are closed in

@@ -31,14 +31,18 @@ a5     2a68045  routed ECO, stopped                                             
 a6     2a68045  GDS, full sign-off     +4.4      0.0       -1.4 SS    0         0      17,803     a4_routed_eco.rst
 a7     95db1fb  routed ECO, stopped                                                                a4_routed_eco.rst
 a8     36628ec  GDS, full sign-off     +4.4      0.0       +10.2 SS   0         0      17,803     a8_rvt_hold.rst
+a9     409300a  GDS, SIGNOFF PASS      +12.9     0.0       +6.1 SS    0         0      17,806     a9_eco_route.rst
 rb1    90aa657  revision B, stopped                                                                rb1_revb_route.rst
 rb2    0cc6887  revision B, sign-off   +22.1     0.0       +6.4 FF    0         0      17,814     rb2_revb_layout.rst
 =====  =======  =====================  ========  ========  =========  ========  =====  =========  =========================
 
 The hold figures of runs b1, b2 and a1 are their worst in the func mode, at
-FF, and those of runs a2, a3, a6 and a8 at SS. Run a8, run a3's routed
-database through the in-place ECO with three SLVT swaps and one RVT swap
-for hold, is revision A's current layout, in place of run a6. Run rb1 is
+FF, and those of runs a2, a3, a6, a8 and a9 at SS. Run a9, run a3's
+routed database through the timing ECO with new cells (19 slew buffers,
+one resized cell) and every net routed again, then the ECO in place on its
+extraction, is revision A's current layout and its first SIGNOFF PASS, in
+place of run a8 (run a3's routed database through the in-place ECO with
+three SLVT swaps and one RVT swap for hold). Run rb1 is
 revision B's edit on run a8 with every signal net routed again; it was
 stopped in detailed routing. Run rb2 is revision B's layout: the same edit
 with every net, clock nets too, routed again, then the timing ECO in place;

@@ -13,12 +13,10 @@ implemented flat on ASAP7 with the team's own Yosys and OpenROAD Tcl flow.
 lookup green, arrival conversion yellow, profile table purple, time of day
 cyan, macros black. Grey cells lost their unit's name in flat synthesis.*
 
-![Final layout of greenbrier, run a3](runs/final.png)
+![Final layout of greenbrier, run a9](runs/final.png)
 
-*Final database of run a3 (revision A), same colours, fill and decap in
-grey. Run a8, revision A's current layout, is run a3's routed database
-with three cells swapped to their SLVT twins and one to its RVT twin in
-place, so its picture is the same.*
+*Final database of run a9 (revision A's current layout), same colours,
+fill and decap in grey.*
 
 ## Revisions
 
@@ -38,30 +36,32 @@ of `build/greenbrier`, revision B's those of `build/revb`
 
 Each figure names the run that measured it (records in `runs/`). SRAM
 timing and power rest on the macro's typical-only view and are estimates.
-Revision A's figures are those of run a8: run a3's routed database (flow
-of commit 9463cdb, runs/a3_closure.rst) through the in-place ECO stage of
-commit e9133a8 and the final stage of commit 36628ec (runs/a8_rvt_hold.rst),
-signed off at commit 6dc0ff8, which recorded `runs/signoff.csv`.
+Revision A's figures are those of run a9: run a3's routed database (flow
+of commit 9463cdb, runs/a3_closure.rst) through the timing ECO of commit
+409300a, which repairs with new cells, routes every net again and then
+swaps in place (runs/a9_eco_route.rst), signed off at commit 616d44c (same
+flow files), which recorded the `greenbrier` rows of `runs/signoff.csv`.
 Revision B's figures are those of run rb2 (runs/rb2_revb_layout.rst):
-revision B's edit on run a8's final database with every net routed again
-(commit 46f2f00), its in-place timing ECO and final stage (commit 0cc6887),
-signed off at commit 0cc6887, which recorded the `greenbrier-revb` rows of
-`runs/signoff.csv`.
+revision B's edit on run a8's final database (revision A's layout before
+run a9) with every net routed again (commit 46f2f00), its in-place timing
+ECO and final stage (commit 0cc6887), signed off at commit 0cc6887, which
+recorded the `greenbrier-revb` rows of `runs/signoff.csv`. Revision B has
+not yet been made again on run a9's database.
 
-| Target (specification) | Limit | Revision A, run a8 | Revision B | Source |
+| Target (specification) | Limit | Revision A, run a9 | Revision B, run rb2 | Source |
 |---|---|---|---|---|
 | Throughput, descriptors per 1,000 cycles | at least 937 | 937.5 | 937.5 | signoff bench |
 | Verdict latency, cycles | at most 8 | 6 | 6 | signoff bench |
-| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +4.4 ps (TT +154.1, FF +210.4) | +22.1 ps (TT +152.8, FF +210.0) | signoff slack |
-| Hold, func and shift modes | 0 ps | +10.2 ps at SS, +7.7 TT, +7.4 FF | +7.6 ps at SS, +7.5 TT, +6.4 FF | signoff slack |
-| Setup on restart-controlled loop endpoints | at least 50 ps | +72.5 ps | +64.0 ps | `make restart_slack` |
-| Slew (Liberty limit) | 320 ps | met at SS and TT; 30 scan-enable pins over at FF (333.6 ps), open | met at every corner | signoff electrical |
-| Skew within clk_core | 80 ps | 69.9 ps SS, 54.8 TT, 46.7 FF | 69.9 ps SS, 55.4 TT, 47.4 FF | `make clock_report` |
-| Idle power over full load | at most 15% | 13.9% (2.512 of 18.109 mW, standard cells at TT) | 13.9% (2.527 of 18.131 mW) | `make idle_power` |
-| Static IR drop per rail | 3% | 1.43% (10.0 mV) | 1.43% (10.0 mV) | signoff ir |
-| Power on the workload | | 59.1 mW (macros 41.0 mW, read in run a3) | 59.1 mW (macros 41.0 mW) | signoff power |
-| SLVT share of cells | at most 32% | 4.0% (and 1 RVT cell, the rest LVT) | 4.1% (3,503 cells; 1 RVT cell, the rest LVT) | `make design_figures` |
-| Cells | planned 50,000, ceiling 100,000 | 78,169 synthesized, 85,028 placed after routing (and 5,282 taps) | 78,119 synthesized, 85,082 placed (and 5,282 taps) | signoff size, final stage |
+| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +12.9 ps (TT +151.0, FF +207.9) | +22.1 ps (TT +152.8, FF +210.0) | signoff slack |
+| Hold, func and shift modes | 0 ps | +6.1 ps at SS, +13.2 TT, +7.1 FF | +7.6 ps at SS, +7.5 TT, +6.4 FF | signoff slack |
+| Setup on restart-controlled loop endpoints | at least 50 ps | +73.1 ps | +64.0 ps | `make restart_slack` |
+| Slew (Liberty limit) | 320 ps | met at every corner (worst 293.0 ps at FF) | met at every corner | signoff electrical |
+| Skew within clk_core | 80 ps | 69.8 ps SS, 54.3 TT, 46.1 FF | 69.9 ps SS, 55.4 TT, 47.4 FF | `make clock_report` |
+| Idle power over full load | at most 15% | 13.9% (2.512 of 18.106 mW, standard cells at TT) | 13.9% (2.527 of 18.131 mW) | `make idle_power` |
+| Static IR drop per rail | 3% | 1.43% (10.0 mV VSS; VDD 1.39%) | 1.43% (10.0 mV) | signoff ir |
+| Power on the workload | | 59.1 mW (macros 41.0 mW) | 59.1 mW (macros 41.0 mW) | signoff power |
+| SLVT share of cells | at most 32% | 4.0% (3,419 cells; 1 RVT cell, the rest LVT) | 4.1% (3,503 cells; 1 RVT cell, the rest LVT) | `make design_figures` |
+| Cells | planned 50,000, ceiling 100,000 | 78,169 synthesized, 85,047 placed after the ECO (and 5,282 taps) | 78,119 synthesized, 85,082 placed (and 5,282 taps) | signoff size, final stage |
 | Utilization at 1.5:1 | 54% | 52.4% of a 225.774 x 150.390 um core | 52.5% | `make design_figures` |
 | Pin sides | as specified | met | met | `make design_figures` |
 | Signals M1 to M7, power M8 and M9 | as specified | met, 0 routing violations | met, 0 routing violations | signoff routing |
@@ -72,26 +72,32 @@ signed off at commit 0cc6887, which recorded the `greenbrier-revb` rows of
 
 ## Status
 
-**Not signed off.** Revision A's sign-off (run a8) ends SIGNOFF OPEN
-with one class of miss, listed in `signoff/pending` with its figure and
-cause: 30 scan-enable pins over the slew limit at FF (func and shift
-modes), which need new buffers after routing. Slack passes in both modes
-at every corner, as do the other 26 checks, DRC, LVS, equivalence and
-gate-level simulation among them, and every own check passes.
+**Revision A is signed off; revision B is not, and release 1.0 has not
+been declared.** Revision A's sign-off of run a9 (`signoff run
+signoff/greenbrier.toml -j 8 --record`, commit 616d44c) printed SIGNOFF
+PASS: 28 checks passed (slack 36 of 36 and electrical 13 of 13 among them),
+6 not applicable, with no row for revision A in `signoff/pending`; every
+own check and each `_bad` target behaved as it must
+(runs/a9_eco_route.rst). The 30 scan-enable pins over the slew limit at FF
+of run a8 are closed by the ECO's slew split and whole rerouting.
 
-Revision B's sign-off (run rb2) passes 28 checks, slack and electrical
-among them (its edit carries the slew split that closes revision A's FF
-pins), and fails only `equiv`: the check leaves 4 of 17,822 registers'
+Revision B's sign-off (run rb2, on run a8) passes 28 checks, slack and
+electrical among them (its edit carries the slew split that closes revision
+A's FF pins), and fails only `equiv`: the check leaves 4 of 17,822 registers'
 next states undecided (tag-hash XOR trees) within its fixed budget of
 50,000 SAT conflicts a point, which `patience` does not raise. That item is
 a `tool:` row in `signoff/pending`, and the own check `make equiv_points`
 stands in for it: it proves those four next states equal on the final and
 the resynthesized netlists with every flip-flop cut (runs/rb2_revb_layout.rst).
-Revision B is therefore not signed off either (sign-off printed SIGNOFF
-FAIL before the row was written). Release 1.0 has not been declared: a
-clean-checkout `make signoff` of both revisions has not been run; by the
-stage times of runs a3 and rb2 (detailed routing 2 h 2 min and 2 h 47 min,
-sign-off about 25 min each) it takes well over six hours on this machine.
+The check was run again on run rb2 with signoff 1.6d on
+2026-12-27 (`--only equiv`, 238 s): the same four registers undecided.
+Revision B is therefore not signed off (sign-off printed SIGNOFF FAIL
+before the row was written), and it has to be made again on run a9's
+final database. Release 1.0 has not been declared: a clean-checkout `make
+signoff` of both revisions has not been run; by the stage times of runs
+a3, a9 and rb2 (three detailed routings of 2 h 2 min, 2 h 41 min and 2 h 47
+min, which cannot overlap in 47 GB, and sign-off about 27 min each) it
+takes about ten hours on this machine.
 
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
@@ -137,6 +143,12 @@ a8's. Since run rb2 the setup repair in place also uses `swapMaster`:
 `repair_timing` removed the wiring of the cells it swapped (29 nets in run
 rb2's first ECO stage, found when the final stage's SPEF lacked them), and
 the in-place ECO and the final stage now stop on any net without wiring.
+Revision A's chain now runs the ECO twice (run a9): first the in-place
+swaps, the repair with new cells (19 slew buffers, one resized cell) and
+every net routed again from its guides (0 markers after 8 iterations,
+2 h 41 min), then the in-place ECO on that database's extraction, which
+found nothing to repair (setup at SS +12.9 ps, no slew or capacitance
+violation).
 
 **Revision B.** Its RTL and bench pass `make revb_bench` and `make
 revb_function` (lock, design, bench 16/16, coverage 99.8% of lines and
@@ -152,7 +164,7 @@ the locked limits, `[frozen]` against revision A's final database, at most
 300 cells added or moved, and equivalence to the patched RTL.
 
 **Hand-off views.** `make handoff_a` built every view of revision A from
-run a8 (three SPEFs, LEF, netlists with and without supply pins, Liberty at
+run a9 (three SPEFs, LEF, netlists with and without supply pins, Liberty at
 SS, TT and FF, both SDCs and the GDS, with checksums; doc/handoff_views.rst),
 and `make handoff_b` every view of revision B from run rb2 (its LEF equals
 revision A's but for the header lines that name the source).
