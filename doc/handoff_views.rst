@@ -118,7 +118,10 @@ The views rest on the following estimates:
 The views of revision A were written from run a1's final database and
 checked as below; ``make handoff_a`` wrote them again from run a8's and
 then from run a9's final database (revision A's current layout), and the
-checks below were not run on those. Revision B's views were written from
+checks below were not run on those. Of run a9's views only two things were
+read: the GDS is byte for byte equal to ``6_final.gds``, and the first
+entry of the ``verdict_data[9]`` rise table is ordered SS > TT > FF (801.6,
+594.0 and 474.8 ps), as each corner is written in a session of its own. Revision B's views were written from
 run rb2's final database (``make handoff_b``); the checks below were not
 run on them either. Its LEF abstract was compared with revision A's of run
 a8: equal but for the header lines that name the source.
