@@ -27,6 +27,11 @@ catch survivor 11, which needs a rate of 2 kHz, where bit 15 of
 puts counter bits 13 to 28 into the tick and catches survivor 105 (an
 interim report where the model gives a final one).
 
+The sign-off of run a9 (signoff 1.6d, commit 616d44c) reports the same two
+survivors, the second under the number 98 with the same mutation (bit 0 of
+a constant inverted in 'if (rst) begin' at rtl/gbv_arrival.sv:29, in the
+logic of u_arrival.p3_packet).
+
 The two survivors left cannot change an output. Each argument below was
 worked through on the RTL, and both mutants were run on all 12 runs, which
 passed. The tool's own proof reports both as not equivalent in the first
