@@ -111,8 +111,8 @@ after the tree, repaired with margins at every stage and in the shift mode,
 and put the timing ECO into the chain; its sign-off failed for two faults
 of the flow, both fixed. Run a3 (runs/a3_closure.rst) repeated it from the
 tree: setup, the restart margin, shift-mode hold on the resets,
-equivalence, routing, DRC and LVS now pass, and what is left needs a
-post-route repair with new cells.
+equivalence, routing, DRC and LVS now pass, and what was left needed a
+post-route repair with new cells, which run a9 made (runs/a9_eco_route.rst).
 
 **Post-route repair.** The ECO stage (`flow/eco.tcl`) in the chain
 repairs in place: SLVT for setup where it misses, the next slower twin for
