@@ -1,7 +1,8 @@
 # ===========================================================================
 # eco_slew.tcl : slew misses on extracted wiring, for the ECO stages
 # ===========================================================================
-# Sourced by eco.tcl (timing ECO) and eco_revb.tcl (revision B).
+# Sourced by eco.tcl (timing ECO), eco_revb.tcl (revision B) and
+# global_route.tcl (its count of pins over the slew target).
 
 # Input pins of data nets over a slew limit (ps) at any corner, on the
 # parasitics in hand. Clock nets are left out: the tree is frozen.

@@ -117,7 +117,7 @@ $(SIGNATURES)/cts: $(SDC_FILES) flow/cts.tcl flow/scan_order.tcl flow/scan_commo
 	$(signature)
 $(SIGNATURES)/shift_hold: $(SDC_FILES) flow/shift_hold.tcl $(CORNER_TCL) FORCE
 	$(signature)
-$(SIGNATURES)/global_route: $(SDC_FILES) flow/global_route.tcl $(CORNER_TCL) FORCE
+$(SIGNATURES)/global_route: $(SDC_FILES) flow/global_route.tcl flow/eco_slew.tcl $(CORNER_TCL) FORCE
 	$(signature)
 $(SIGNATURES)/detail_route: flow/detail_route.tcl $(FLOW_TCL) FORCE
 	$(signature)

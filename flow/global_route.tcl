@@ -2,6 +2,7 @@
 # global_route.tcl : global routing, antennas and routed timing
 # ===========================================================================
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_slew.tcl]
 
 set stage_start [clock seconds]
 open_corner_stage 4_cts.odb
@@ -39,7 +40,19 @@ puts "Routed after [expr {[clock seconds] - $stage_start}] s"
 # Slew, capacitance and fanout with a margin, since no design repair runs
 # between here and the extracted database (run a1: 58 pins over the 320 ps
 # Liberty slew at SS after routing, worst 367 ps).
+#
+# The func SDC holds scan_en and scan_mode constant by case analysis, and
+# repair_design passes over nets that case analysis holds constant (so
+# placement frees scan_en while it repairs). Here they stayed held in runs
+# a1 to a3, so no repair after placement saw the scan-enable nets: run a3's
+# extracted database had 35 scan-enable pins over 320 ps at FF, on nets that
+# one BUFx24 drives to 60 to 86 loads, which only a repair with new cells
+# after routing and a second whole routing closed (run a9). Both ports are
+# freed while the design is repaired.
+set scan_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_ports
 repair_design -slew_margin $design_margin -cap_margin $design_margin
+set_case_analysis 0 $scan_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_design.rpt
@@ -80,6 +93,21 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_cl
   -fields {slew capacitance fanout input_pin} -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $timing
 report_clock_tree 5_1_grt
+
+# Pins over the repair's slew target on the global-route estimate, at any
+# corner, with the scan ports freed (slew_violators, eco_slew.tcl; clock
+# nets left out), after the Liberty-limit report above, since the count
+# sets a limit of its own for the design while it reads. The ECO's slew
+# split works to the same target on the extracted wiring.
+unset_case_analysis $scan_ports
+set slew_target [expr {320.0 * (100 - $design_margin) / 100}]
+set slew_over [slew_violators $slew_target]
+set_case_analysis 0 $scan_ports
+set channel [open $timing a]
+puts $channel [format "data pins over the %.1f ps slew target: %d %s" $slew_target [llength $slew_over] \
+  [lrange $slew_over 0 19]]
+close $channel
+puts [format "Data pins over the %.1f ps slew target on the global-route estimate: %d" $slew_target [llength $slew_over]]
 
 write_db $build_dir/5_1_1_grt.odb
 puts "Stage time [expr {[clock seconds] - $stage_start}] s"
