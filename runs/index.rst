@@ -34,10 +34,16 @@ a8     36628ec  GDS, full sign-off     +4.4      0.0       +10.2 SS   0         
 a9     409300a  GDS, SIGNOFF PASS      +12.9     0.0       +6.1 SS    0         0      17,806     a9_eco_route.rst
 rb1    90aa657  revision B, stopped                                                                rb1_revb_route.rst
 rb2    0cc6887  revision B, sign-off   +22.1     0.0       +6.4 FF    0         0      17,814     rb2_revb_layout.rst
+r1 A   1000986  release, SIGNOFF PASS  +2.0      0.0       +7.0 FF    0         0      17,804     r1_release.rst
 =====  =======  =====================  ========  ========  =========  ========  =====  =========  =========================
 
 The hold figures of runs b1, b2 and a1 are their worst in the func mode, at
-FF, and those of runs a2, a3, a6, a8 and a9 at SS. Run a9, run a3's
+FF, and those of runs a2, a3, a6, a8 and a9 at SS; run r1's is its worst,
+at FF. Run r1 is the release run: ``make signoff`` on a clean clone of
+commit 1000986 builds both revisions and signs them off; its row ``r1 A``
+is revision A's layout now, in place of run a9: with the scan ports freed
+while the repair after global route runs, the ECO swapped two cells in
+place and routed nothing. Run a9, run a3's
 routed database through the timing ECO with new cells (19 slew buffers,
 one resized cell) and every net routed again, then the ECO in place on its
 extraction, is revision A's current layout and its first SIGNOFF PASS, in

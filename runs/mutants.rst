@@ -30,7 +30,9 @@ interim report where the model gives a final one).
 The sign-off of run a9 (signoff 1.6d, commit 616d44c) reports the same two
 survivors, the second under the number 98 with the same mutation (bit 0 of
 a constant inverted in 'if (rst) begin' at rtl/gbv_arrival.sv:29, in the
-logic of u_arrival.p3_packet).
+logic of u_arrival.p3_packet). The release run r1's sign-off of revision A
+(commit 1000986) reports the same two survivors under the numbers 25 and
+98.
 
 The two survivors left cannot change an output. Each argument below was
 worked through on the RTL, and both mutants were run on all 12 runs, which
