@@ -117,8 +117,8 @@ A reading of run a1's layout and reports gave the findings below. Each
 names the run that answers it and its state. The records are
 runs/a2_closure.rst, runs/a3_closure.rst, runs/a4_routed_eco.rst,
 runs/a8_rvt_hold.rst, runs/a9_eco_route.rst, runs/rb1_revb_route.rst,
-runs/rb2_revb_layout.rst, runs/l6_two_skew_figures.rst and
-runs/l8_route_markers.rst.
+runs/rb2_revb_layout.rst, runs/r1_release.rst, runs/l6_two_skew_figures.rst
+and runs/l8_route_markers.rst.
 
 ====  ==============================================  ==============================================================  ========
 No.   Finding                                         Fix and measure                                                 State
@@ -144,15 +144,24 @@ L3    The post-route ECO lost the routed wiring       Routed repair (eco_route.t
                                                       0 markers in 2 h 47 min, sign-off routing and DRC pass.
                                                       Revision A's chain now does the same in a first ECO stage
                                                       and swaps in place on its extraction (run a9: 0 markers
-                                                      in 2 h 41 min, SIGNOFF PASS). Open: the routed pass keeps
-                                                      no wiring of unchanged nets; only the in-place pass does
+                                                      in 2 h 41 min, SIGNOFF PASS). In the release run (run r1)
+                                                      the extracted database had one design violation, so both
+                                                      passes swapped in place only (2 Vt twins, no net rerouted,
+                                                      every wire kept) and it signed off. Open: the routed pass,
+                                                      when a corner needs new cells, keeps no wiring of unchanged
+                                                      nets; only the in-place pass does
 L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     fixed
                                                       in-place SLVT swap of the driver of each pin over the limit
                                                       (run a6); 30 scan-enable pins at FF (run a8) need new
                                                       buffers: the slew split on extracted wiring closed them in
                                                       run a4, whose routing failed sign-off; with every net
                                                       routed again after it, met at every corner in revision B
-                                                      (run rb2) and revision A (run a9: worst 293.0 ps at FF)
+                                                      (run rb2) and revision A (run a9: worst 293.0 ps at FF).
+                                                      The repair after global route passed over the scan-enable
+                                                      nets, which the func SDC holds constant; with scan_en and
+                                                      scan_mode freed while it runs, the extracted database had
+                                                      1 design violation instead of run a3's 36, closed in place
+                                                      (run r1: worst 313.9 ps at FF, no repair with new cells)
 L5    Shift-mode hold missed by 281.5 ps on the raw   Shift SDC's hold repair in a session of its own after each      fixed
       resets                                          repair; run a2's shift hold at SS is its func miss at a
                                                       scan input (-3.6 ps), the resets are met
@@ -161,13 +170,13 @@ L6    Two skew figures (100.2 and 69.5 ps)            The own clock report extra
 L7    Floorplan against the data flow                 The worst paths at placement do not run between the loop and    not done
                                                       the queue, so no region was written; margins took the step
 L8    First routing iteration left 25,742             Fewer hold cells and freer M2 and M3 left 25,598 (run a2) and   open
-      violations on M2                                25,214 (run a3). Mapped (make route_markers): half the markers
-                                                      lie in the fifth of the core above 65% local utilization,
-                                                      mostly M2 pin access; 98.8% of the cells they name are
-                                                      flip-flops, none a hold cell; scan-enable nets of about 80
-                                                      loads are the signal nets most named. The fix (flop padding
-                                                      or lower local density, smaller scan-enable fanout) changes
-                                                      placement and was not run
+      violations on M2                                25,214 (run a3); run r1 25,604. Mapped (make route_markers):
+                                                      half the markers lie in the fifth of the core above 65% local
+                                                      utilization, mostly M2 pin access; 98.8% of the cells they
+                                                      name are flip-flops, none a hold cell; scan-enable nets of
+                                                      about 80 loads are the signal nets most named. The fix (flop
+                                                      padding or lower local density, smaller scan-enable fanout)
+                                                      changes placement and was not run
 ====  ==============================================  ==============================================================  ========
 
 Run a2 itself failed equivalence: the scan order moved a buffer that drove

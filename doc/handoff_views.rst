@@ -116,15 +116,20 @@ The views rest on the following estimates:
 ===================
 
 The views of revision A were written from run a1's final database and
-checked as below; ``make handoff_a`` wrote them again from run a8's and
-then from run a9's final database (revision A's current layout), and the
-checks below were not run on those. Of run a9's views only two things were
-read: the GDS is byte for byte equal to ``6_final.gds``, and the first
-entry of the ``verdict_data[9]`` rise table is ordered SS > TT > FF (801.6,
-594.0 and 474.8 ps), as each corner is written in a session of its own. Revision B's views were written from
-run rb2's final database (``make handoff_b``); the checks below were not
-run on them either. Its LEF abstract was compared with revision A's of run
-a8: equal but for the header lines that name the source.
+checked as below; ``make handoff_a`` wrote them again from the final
+databases of runs a8, a9 and r1 (the release run, revision A's current
+layout), and the checks below were not run on those. Of the views of runs
+a9 and r1 only two things were read: the GDS is byte for byte equal to
+``6_final.gds``, and the first entry of the ``verdict_data[9]`` rise table
+is ordered SS > TT > FF (run a9: 801.6, 594.0 and 474.8 ps; run r1: 801.8,
+594.0 and 474.7 ps), as each corner is written in a session of its own.
+Revision B's views were written from the final databases of runs rb2 and
+r1 (``make handoff_b``); the checks below were not run on them either. Of
+run r1's, the GDS is byte for byte equal to its ``6_final.gds``, the
+``verdict_data[9]`` rise entry reads 804.0, 595.9 and 476.3 ps at SS, TT
+and FF, the LEF abstract equals revision A's of the same run but for the
+header lines that name the source, and the two SDCs equal revision A's
+once the header lines and the reference pins are taken out.
 
 =====================  ======================================================================
 View                   Check and result

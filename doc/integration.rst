@@ -18,13 +18,16 @@ bus.
 The block is one flat ASAP7 layout with a single supply. Measured figures in
 this datasheet come from run a1, the first full pass to GDS, built with the
 flow of commit 916acf7 and recorded in runs/a1_first_pass.rst, unless a
-table names run a3, run a8 or run a9. Run a9, the current layout of
-revision A, is run a3's routed database through the timing ECO: 19 slew
-buffers and one resized cell, every net routed again, then Vt swaps in
-place (runs/a3_closure.rst, runs/a9_eco_route.rst); run a8 was the same
-database with its swaps in place only (runs/a8_rvt_hold.rst). Floorplan,
-ports, pins and grid are the same in all four runs. Each table says where its figures were read. The main facts are given
-in the table below.
+table names run a3, run a8, run a9 or run r1. Run r1, the release run
+(``make signoff`` on a clean checkout of commit 1000986,
+runs/r1_release.rst), made the current layout of each revision; revision
+A's took two Vt swaps in place after routing and no new cell. Run a9, its
+layout before, was run a3's routed database through the timing ECO with 19
+slew buffers and one resized cell and every net routed again
+(runs/a3_closure.rst, runs/a9_eco_route.rst); run a8 was the same database
+with its swaps in place only (runs/a8_rvt_hold.rst). Floorplan, ports,
+pins and grid are the same in all five runs. Each table says where its
+figures were read. The main facts are given in the table below.
 
 =========================  ======================================================
 Item                       Value
@@ -33,15 +36,15 @@ Die                        230.094 x 154.710 um (35,598 um2), origin at the
                            south-west corner
 Core                       225.774 x 150.390 um, 2.16 um inside the die edge
                            on every side
-Contents (run a9)          85,047 standard cells, 5,282 taps and 14
+Contents (run r1)          85,029 standard cells, 5,282 taps and 14
                            ``fakeregfile_128x64`` macros
 Clocks                     ``clk_core`` and ``clk_tod``, asynchronous (section 3)
 Supply                     one domain, ``VDD`` and ``VSS``, pins on M9
 Corners                    SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 Layers used                M1 to M9 (section 7)
 Revision                   A, RTL frozen at commit fb9f4eb (section 9)
-Sign-off                   revision A: SIGNOFF PASS (run a9); revision B:
-                           not signed off (section 10)
+Sign-off                   revision A: SIGNOFF PASS (run r1); revision B:
+                           not signed off, one tool item open (section 10)
 =========================  ======================================================
 
 2. Ports
@@ -387,27 +390,31 @@ stand at x = 6.210 to 227.610 um and the ``VSS`` straps at x = 3.510 to
 
 The specification assumes that each macro draws 1.5 mW beyond its Liberty
 power, and the grid was sized for the two together. The table below gives
-the power and static IR drop of run a1 (sign-off power and IR checks, on the
-bench's workload test at TT, with both clocks at their functional periods).
+the power and static IR drop of run a1 and of revision A in the release
+run r1 (sign-off power and IR checks, on the bench's workload test at TT,
+with both clocks at their functional periods). The clock network and
+leakage shares of run r1 were not read.
 
-===================================  ====================================
-Figure                               Run a1
-===================================  ====================================
-Total power on the workload          59.0 mW
-Macros (Liberty and assumed power)   41.0 mW
+===================================  ======================================  ==============================
+Figure                               Run a1                                  Run r1, revision A
+===================================  ======================================  ==============================
+Total power on the workload          59.0 mW                                 59.1 mW
+Macros (Liberty and assumed power)   41.0 mW                                 41.0 mW
 Clock network                        6.0 mW
 Leakage                              2.0 mW
-Static IR drop, ``VSS``              1.42% (9.95 mV), limit 3%
-Static IR drop, ``VDD``              1.38% (9.64 mV)
-Idle power, standard cells           2.209 mW, 14.6% of 15.130 mW at full
-                                     load (``make idle_power``), limit 15%
-===================================  ====================================
+Static IR drop, ``VSS``              1.42% (9.95 mV), limit 3%               1.43% (10.0 mV)
+Static IR drop, ``VDD``              1.38% (9.64 mV)                         1.39% (9.75 mV)
+Idle power, standard cells           2.209 mW, 14.6% of 15.130 mW            2.512 mW, 13.9% of 18.104 mW
+                                     at full load (``make idle_power``),
+                                     limit 15%
+===================================  ======================================  ==============================
 
 The macro figures rest on the register file's typical-only Liberty and on
 the assumed power, so the total power and the IR drop are estimates.
 The activity came from a simulation without cell delays, so glitch power is
-left out. The idle-power check extracts the layout in its own session, and
-its figure has not been compared with one read from the final SPEF.
+left out. Run a1's idle-power figure came from an extraction in the
+check's own session; since the fix of design review finding L6 the check
+reads the final stage's SPEF, which sign-off reads too (run r1's figure).
 
 7. Keep-outs and layers
 =======================
@@ -494,13 +501,12 @@ models and the checks made on them are given in doc/handoff_views.rst.
 9. Revisions
 ============
 
-Revision A is frozen and built (run a9). Revision B is the functional ECO,
+Revision A is frozen and built (run r1). Revision B is the functional ECO,
 which defines bits 31:24 of the control register as a dropout threshold
-(interface specification, section 12). Its layout is run rb2: the edit on
-run a8's final database (revision A's layout before run a9) with every net
-routed again, then the timing ECO in place (runs/rb2_revb_layout.rst); it
-has not yet been made again on run a9's database. The table below
-gives how the two differ.
+(interface specification, section 12). Its layout is that of the same
+release run r1: the edit on revision A's final database with every net
+routed again, then the timing ECO in place (runs/r1_release.rst). The
+table below gives how the two differ.
 
 =============================  ====================================  ========================================
 Item                           Revision A                            Revision B
@@ -518,11 +524,13 @@ Layout change                                                        at most 300
 
 Both revisions have the same footprint, pins and port budgets, so the chip
 floorplan and constraints serve either: revision B's LEF abstract (``make
-handoff_b``, run rb2) equals revision A's (run a8) but for the header lines
+handoff_b``, run r1) equals revision A's (run r1) but for the header lines
 that name its source, and sign-off's ``[frozen]`` check found ports, pins,
 pin order and outline unchanged. The hand-off SDCs of the two differ only in
 the flip-flop clock pin to which the port budgets are referred, which the
-rerouted clock wiring of revision B moved. An integrator selects a
+rerouted clock wiring of revision B moved (compared line by line on run
+r1's views, with the reference pins and header lines taken out). An
+integrator selects a
 revision by taking its own set of GDS, netlists, SPEF, Liberty and scan chain
 order. Because revision B adds flip-flops to the chains, the test program must
 match the revision. Software can tell the revisions apart by writing a value
@@ -530,11 +538,10 @@ other than 0 to bits 31:24 of the control register. Revision A returns 0 there
 in its configuration response, and revision B returns the value written.
 
 Revision B needs 50 ps of setup slack at SS on the restart-controlled loop
-endpoints of revision A. Run a9 leaves a worst slack of +73.1 ps (run a8:
-+72.5 ps) over the
-110 such endpoints (``make restart_slack``; run a1: -0.3 ps), and revision B
-(run rb2) keeps +64.0 ps with its restart term in place (``make restart_slack`` on
-run rb2).
+endpoints of revision A. Run r1 leaves a worst slack of +73.4 ps over the
+110 such endpoints (``make restart_slack``; run a9: +73.1 ps; run a1: -0.3
+ps), and revision B keeps +71.5 ps with its restart term in place
+(``make restart_slack`` on run r1's revision B).
 
 10. Estimates and open items
 ============================
@@ -582,19 +589,18 @@ Clock skew                           Read from the final stage's SPEF. An
 10.2 Open items
 ---------------
 
-The sign-off of run a9 passes every check of revision A (SIGNOFF PASS,
-runs/a9_eco_route.rst): run a8's one open class, 30 scan-enable pins over
-the 320 ps slew limit at FF (worst 333.6 ps), is closed by the ECO's slew
-split with every net routed again (worst 293.0 ps at FF), and no row for
-revision A is left in signoff/pending. Run a6's hold miss at
-``scan_in[2]`` (-1.4 ps at SS) was closed in run a8 by the RVT twin of its
-input buffer.
+The release run r1 (runs/r1_release.rst) passes every check of revision A
+(SIGNOFF PASS); no row for revision A is left in signoff/pending. Its
+scan-enable pins, over the slew limit at FF in runs a3 and a8, are closed
+before routing since the repair after global route runs with the scan
+ports freed (worst slew 313.9 ps at FF).
 
-Revision B (run rb2, on run a8) is not signed off: its sign-off fails only
-the equivalence check, which leaves four registers of the tag hash
+Revision B (run r1) is not signed off: its sign-off leaves only the
+equivalence check open, which leaves four registers of the tag hash
 undecided within its fixed SAT budget (a ``tool:`` row in signoff/pending;
-the own check ``make equiv_points`` proves them equal). It also has to be
-made again on run a9's final database, since it starts from revision A's.
+the own check ``make equiv_points`` proves them equal). Its layout change
+routes every net again (38,836 nets rerouted by sign-off's count), where
+the specification asks for the changed nets only.
 
 Run a1's setup miss at SS, its hold misses at FF, its shift-mode hold misses
 on the raw resets and all but one of its 58 slew pins at SS are closed in

@@ -13,10 +13,10 @@ implemented flat on ASAP7 with the team's own Yosys and OpenROAD Tcl flow.
 lookup green, arrival conversion yellow, profile table purple, time of day
 cyan, macros black. Grey cells lost their unit's name in flat synthesis.*
 
-![Final layout of greenbrier, run a9](runs/final.png)
+![Final layout of greenbrier, run r1](runs/final.png)
 
-*Final database of run a9 (revision A's current layout), same colours,
-fill and decap in grey.*
+*Final database of revision A from the release run r1 (revision A's
+current layout), same colours, fill and decap in grey.*
 
 ## Revisions
 
@@ -36,68 +36,70 @@ of `build/greenbrier`, revision B's those of `build/revb`
 
 Each figure names the run that measured it (records in `runs/`). SRAM
 timing and power rest on the macro's typical-only view and are estimates.
-Revision A's figures are those of run a9: run a3's routed database (flow
-of commit 9463cdb, runs/a3_closure.rst) through the timing ECO of commit
-409300a, which repairs with new cells, routes every net again and then
-swaps in place (runs/a9_eco_route.rst), signed off at commit 616d44c (same
-flow files), which recorded the `greenbrier` rows of `runs/signoff.csv`.
-Revision B's figures are those of run rb2 (runs/rb2_revb_layout.rst):
-revision B's edit on run a8's final database (revision A's layout before
-run a9) with every net routed again (commit 46f2f00), its in-place timing
-ECO and final stage (commit 0cc6887), signed off at commit 0cc6887, which
-recorded the `greenbrier-revb` rows of `runs/signoff.csv`. Revision B has
-not yet been made again on run a9's database.
+The figures of both revisions are those of the release run r1
+(runs/r1_release.rst): `make signoff THREADS=8 RECORD=--record` on a
+clean clone of commit 1000986 with no build folder, which built revision
+A to GDS, signed it off, ran the own checks, then made revision B's edit
+on that final database, routed, signed and checked it, and recorded both
+sets of rows of `runs/signoff.csv`. Runs a9 (revision A) and rb2
+(revision B) gave the figures before it (runs/a9_eco_route.rst,
+runs/rb2_revb_layout.rst).
 
-| Target (specification) | Limit | Revision A, run a9 | Revision B, run rb2 | Source |
+| Target (specification) | Limit | Revision A, run r1 | Revision B, run r1 | Source |
 |---|---|---|---|---|
 | Throughput, descriptors per 1,000 cycles | at least 937 | 937.5 | 937.5 | signoff bench |
 | Verdict latency, cycles | at most 8 | 6 | 6 | signoff bench |
-| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +12.9 ps (TT +151.0, FF +207.9) | +22.1 ps (TT +152.8, FF +210.0) | signoff slack |
-| Hold, func and shift modes | 0 ps | +6.1 ps at SS, +13.2 TT, +7.1 FF | +7.6 ps at SS, +7.5 TT, +6.4 FF | signoff slack |
-| Setup on restart-controlled loop endpoints | at least 50 ps | +73.1 ps | +64.0 ps | `make restart_slack` |
-| Slew (Liberty limit) | 320 ps | met at every corner (worst 293.0 ps at FF) | met at every corner | signoff electrical |
-| Skew within clk_core | 80 ps | 69.8 ps SS, 54.3 TT, 46.1 FF | 69.9 ps SS, 55.4 TT, 47.4 FF | `make clock_report` |
-| Idle power over full load | at most 15% | 13.9% (2.512 of 18.106 mW, standard cells at TT) | 13.9% (2.527 of 18.131 mW) | `make idle_power` |
-| Static IR drop per rail | 3% | 1.43% (10.0 mV VSS; VDD 1.39%) | 1.43% (10.0 mV) | signoff ir |
+| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +2.0 ps (TT +152.0, FF +209.0) | +9.2 ps (TT +154.0, FF +206.2) | signoff slack |
+| Hold, func and shift modes | 0 ps | +8.2 ps at SS, +7.8 TT, +7.0 FF | +7.3 ps at SS, +6.8 TT, +6.2 FF | signoff slack |
+| Setup on restart-controlled loop endpoints | at least 50 ps | +73.4 ps | +71.5 ps | `make restart_slack` |
+| Slew (Liberty limit) | 320 ps | met at every corner (worst 313.9 ps at FF) | met at every corner (worst 290.8 ps at FF) | signoff electrical |
+| Skew within clk_core | 80 ps | 69.9 ps SS, 54.9 TT, 46.8 FF | 70.3 ps SS, 53.7 TT, 45.6 FF | `make clock_report` |
+| Idle power over full load | at most 15% | 13.9% (2.512 of 18.104 mW, standard cells at TT) | 13.9% (2.526 of 18.127 mW) | `make idle_power` |
+| Static IR drop per rail | 3% | 1.43% (10.0 mV VSS; VDD 1.39%) | 1.43% (10.0 mV VSS; VDD 1.39%) | signoff ir |
 | Power on the workload | | 59.1 mW (macros 41.0 mW) | 59.1 mW (macros 41.0 mW) | signoff power |
-| SLVT share of cells | at most 32% | 4.0% (3,419 cells; 1 RVT cell, the rest LVT) | 4.1% (3,503 cells; 1 RVT cell, the rest LVT) | `make design_figures` |
-| Cells | planned 50,000, ceiling 100,000 | 78,169 synthesized, 85,047 placed after the ECO (and 5,282 taps) | 78,119 synthesized, 85,082 placed (and 5,282 taps) | signoff size, final stage |
+| SLVT share of cells | at most 32% | 4.0% (3,418 cells; 1 RVT cell, the rest LVT) | 4.1% (3,486 cells; 1 RVT cell, the rest LVT) | `make design_figures` |
+| Cells | planned 50,000, ceiling 100,000 | 78,169 synthesized, 85,029 placed after the ECO (and 5,282 taps) | 78,119 synthesized, 85,081 placed (and 5,282 taps) | signoff size, `make design_figures` |
 | Utilization at 1.5:1 | 54% | 52.4% of a 225.774 x 150.390 um core | 52.5% | `make design_figures` |
 | Pin sides | as specified | met | met | `make design_figures` |
 | Signals M1 to M7, power M8 and M9 | as specified | met, 0 routing violations | met, 0 routing violations | signoff routing |
-| DRC and LVS | clean | passed (DRC on 77 of 384 windows) | passed | signoff drc and lvs |
+| DRC and LVS | clean | passed (DRC on 77 of 384 windows) | passed (DRC on 77 of 384 windows) | signoff drc and lvs |
 | Bench coverage, lines and branches | 90% | 99.8% and 98.9% | 99.8% and 98.9% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| ECO cells added or moved | at most 300 | | 104 added (with 19 slew buffers and 18 repair buffers), 0 moved; 49 resized, 50 tie cells removed | `signoff/greenbrier_eco.toml` goal, frozen |
+| ECO cells added or moved | at most 300 | | 102 added (with 17 slew buffers and 18 repair buffers), 0 moved; 34 resized, 50 tie cells removed | `signoff/greenbrier_eco.toml` goal, frozen |
+| Equivalence to the RTL | proved (sign-off) | proved (signoff equiv) | 4 of 17,822 registers undecided by signoff equiv (`tool:` row); proved by `make equiv_points` | signoff equiv, `make equiv_points` |
 
 ## Status
 
-**Revision A is signed off; revision B is not, and release 1.0 has not
-been declared.** Revision A's sign-off of run a9 (`signoff run
-signoff/greenbrier.toml -j 8 --record`, commit 616d44c) printed SIGNOFF
-PASS: 28 checks passed (slack 36 of 36 and electrical 13 of 13 among them),
-6 not applicable, with no row for revision A in `signoff/pending`; every
-own check and each `_bad` target behaved as it must
-(runs/a9_eco_route.rst). The 30 scan-enable pins over the slew limit at FF
-of run a8 are closed by the ECO's slew split and whole rerouting.
+**Release 1.0, at commit 1000986 (run r1). Revision A is signed off;
+revision B is not: its sign-off leaves one item open, a `tool:` row.**
+The release run (`make signoff THREADS=8 RECORD=--record` on a clean
+clone of commit 1000986, empty build folder, bare environment; 4 h 39
+min in all on this host) built both revisions to GDS in one command:
 
-Revision B's sign-off (run rb2, on run a8) passes 28 checks, slack and
-electrical among them (its edit carries the slew split that closes revision
-A's FF pins), and fails only `equiv`: the check leaves 4 of 17,822 registers'
-next states undecided (tag-hash XOR trees) within its fixed budget of
-50,000 SAT conflicts a point, which `patience` does not raise. That item is
-a `tool:` row in `signoff/pending`, and the own check `make equiv_points`
-stands in for it: it proves those four next states equal on the final and
-the resynthesized netlists with every flip-flop cut (runs/rb2_revb_layout.rst).
-The check was run again on run rb2 with signoff 1.6d on
-2026-12-27 (`--only equiv`, 238 s): the same four registers undecided.
-Revision B is therefore not signed off (sign-off printed SIGNOFF FAIL
-before the row was written), and it has to be made again on run a9's
-final database. Release 1.0 has not been declared: a clean-checkout `make
-signoff` of both revisions has not been run; by the stage times of runs
-a3, a9 and rb2 (three detailed routings of 2 h 2 min, 2 h 41 min and 2 h 47
-min, which cannot overlap in 47 GB, and sign-off about 27 min each) it
-takes about ten hours on this machine.
+- Revision A: `signoff run signoff/greenbrier.toml` printed SIGNOFF PASS,
+  27 checks passed (slack 36 of 36 and electrical 13 of 13 among them),
+  and every own check and each `_bad` target behaved as it must. The
+  lock check was not applicable in the clone, which has no locked folder
+  beside it; `signoff lock` in the project's checkout of the same commit
+  printed LOCK PASS.
+- Revision B: `signoff run signoff/greenbrier_eco.toml` printed SIGNOFF
+  OPEN (not signed off): 27 checks passed (slack, electrical, frozen and
+  the 300-cell goal among them) and `equiv` is open, as the `tool:` row of
+  `signoff/pending` lists it: the check leaves 4 of 17,822 registers' next
+  states undecided (u_lookup.p2_signature[2], [3], [5] and [31], tag-hash
+  XOR trees) within its fixed budget of 50,000 SAT conflicts a point,
+  which `patience` does not raise. This run tried it again with signoff
+  1.6d on the new files: the same four registers. The own check `make
+  equiv_points` stands in for it (it proves those four next states equal
+  on the final and the resynthesized netlists with every flip-flop cut);
+  it passed in this run, and every other own check and each `_bad`
+  target on revision B's files behaved as it must.
+
+`make signoff` exited 0 after 4 h 39 min: sign-off's OPEN verdict exits 0
+when all that failed is on the pending list, and every own check passed.
+That exit status is therefore not a sign-off of revision B. The release
+goes ahead from these routed databases with that row open, and revision B
+stays not signed off until the check decides those registers.
 
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
@@ -113,6 +115,12 @@ of the flow, both fixed. Run a3 (runs/a3_closure.rst) repeated it from the
 tree: setup, the restart margin, shift-mode hold on the resets,
 equivalence, routing, DRC and LVS now pass, and what was left needed a
 post-route repair with new cells, which run a9 made (runs/a9_eco_route.rst).
+The release run r1 (runs/r1_release.rst) frees `scan_en` and `scan_mode`
+from case analysis while the repair after global route runs (commit
+1000986): the extracted routed database then had 1 design violation
+instead of run a3's 36 (the scan-enable pins at FF), both ECO passes
+swapped two cells in place and routed nothing, and revision A's chain
+routed once.
 
 **Post-route repair.** The ECO stage (`flow/eco.tcl`) in the chain
 repairs in place: SLVT for setup where it misses, the next slower twin for
@@ -148,26 +156,35 @@ swaps, the repair with new cells (19 slew buffers, one resized cell) and
 every net routed again from its guides (0 markers after 8 iterations,
 2 h 41 min), then the in-place ECO on that database's extraction, which
 found nothing to repair (setup at SS +12.9 ps, no slew or capacitance
-violation).
+violation). In run r1 the first pass needed no new cell (2 Vt swaps in
+place, one for hold, one for slew), so no net was routed again and every
+wire was kept; the repair with new cells, when a corner needs it, still
+routes every net again (design review L3, open in part).
 
 **Revision B.** Its RTL and bench pass `make revb_bench` and `make
 revb_function` (lock, design, bench 16/16, coverage 99.8% of lines and
 98.9% of branches, mutants 29 of 30 and 19 of 20). Its plan (eco/plan.rst)
 was reviewed and the findings are in doc/design_review.rst. The netlist
-edit (run rb2) on run a8's final database added 104 cells (with 19 slew
-buffers that close revision A's FF slew pins and 18 repair buffers on the
-new logic), moved none, grew chain 0 from 2,214 to 2,222 flops and routed
-every net again; the in-place ECO then gave 49 cells their SLVT twins (setup
-at SS from -30.7 ps, on the new restart term, to +22.1 ps).
-`signoff/greenbrier_eco.toml` (name `greenbrier-revb`) holds its sign-off:
-the locked limits, `[frozen]` against revision A's final database, at most
-300 cells added or moved, and equivalence to the patched RTL.
+edit (run r1) on revision A's final database added 102 cells (with 17 slew
+buffers on nets over 272 ps and 18 repair buffers on the new logic), moved
+none, used 31 spare cells, removed 50 tie cells, grew chain 0 from 2,214 to
+2,222 flops and routed every net again (1 h 33 min, 0 markers); the
+in-place ECO then gave 34 cells their SLVT twins (setup at SS from -24.2
+ps, on the new restart term, to +9.2 ps). `signoff/greenbrier_eco.toml`
+(name `greenbrier-revb`) holds its sign-off: the locked limits,
+`[frozen]` against revision A's final database, at most 300 cells added or
+moved, and equivalence to the patched RTL. The specification asks for
+incremental routing of the changed nets only; the edit routes every net
+again, since routing beside kept wiring did not converge (runs a5, a7 and
+rb1), and sign-off's `frozen` check counts 38,836 nets rerouted (open,
+design review L3).
 
-**Hand-off views.** `make handoff_a` built every view of revision A from
-run a9 (three SPEFs, LEF, netlists with and without supply pins, Liberty at
-SS, TT and FF, both SDCs and the GDS, with checksums; doc/handoff_views.rst),
-and `make handoff_b` every view of revision B from run rb2 (its LEF equals
-revision A's but for the header lines that name the source).
+**Hand-off views.** `make handoff_a` and `make handoff_b` built every
+view of both revisions from run r1 (three SPEFs, LEF, netlists with and
+without supply pins, Liberty at SS, TT and FF, both SDCs and the GDS, with
+checksums; doc/handoff_views.rst). Each GDS equals its `6_final.gds`, and
+revision B's LEF equals revision A's but for the header lines that name
+the source.
 
 The cell count is well above the planned 50,000 even at the smallest
 `PROFILE_ENTRIES` (16): the report path's 16-entry request queue and
@@ -201,10 +218,9 @@ It runs the sign-off tool's lock, design, bench, coverage (90% of lines and
 branches) and mutant checks, then revision B's lock, design and bench
 checks; beside them the flow through placement, then `signoff run --early`
 on the placed database, the floorplan check and its damaged-copy check
-together. `.ci/run` on a clean clone of commit 69d3f30 took 17 min 26 s
-(exit 0, beside an 8-thread routing run); run one after the other, the same
-targets took 26 min 43 s at a447886. The whole sign-off
-is
+together. `.ci/run` on a clean clone of commit 1000986 took 6 min 51 s
+on the host of run r1 (exit 0, beside revision B's 8-thread routing); on
+the earlier host it took 17 min 26 s at 69d3f30. The whole sign-off is
 
     make signoff
 
@@ -214,9 +230,10 @@ signoff/greenbrier.toml` with every check and the project's own checks
 database, `signoff run signoff/greenbrier_eco.toml` and the own checks on
 revision B's files (`make signoff_b`). Each own check runs with its `_bad`
 target. A failing own check counts as open only while `signoff/pending`
-lists it under its own name. The flow to GDS runs detailed routing on 8
-threads and 35 GB of memory (run a3: 2 hours of detailed routing), so CI
-stops at placement. Other targets:
+lists it under its own name. Detailed routing runs on 8 threads and up
+to 38 GB of memory (run r1: 1 h 28 min for revision A, 1 h 33 min for
+revision B's edit, on a host about twice as fast as that of runs a1 to
+rb2), so CI stops at placement. Other targets:
 
 | Target | What it does |
 |---|---|
