@@ -22,16 +22,16 @@ ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(REVB_LAYOUT)))
 # Netlist ECO on the routed database
 # ---------------------------------------------------------------------------
 # Detailed routing waits inside the stage until the machine has the memory
-# for it. Every net, clock nets included, is routed again from its guides
-# (ECO_ROUTE_ALL, flow/eco_route.tcl): the router's incremental mode beside
-# kept wiring took as long an iteration as a whole routing and had not
-# converged (run a7), and with the clock wiring kept its M1 spacing markers
-# between that wiring and the flops stayed through three iterations (run
-# rb1).
+# for it. Only the changed nets, and those beside changed cells, are routed
+# again; every other net keeps its wiring (flow/eco_route.tcl, run rb3).
+# Runs rb1 and rb2 and release run r1 routed every net again
+# (ECO_ROUTE_ALL=1), since the router's incremental mode beside kept wiring
+# had not converged (runs a7 and rb1); its two faults are mended in
+# flow/eco_route.tcl.
 $(REVB_LAYOUT)/5_2_route.odb: $(REVB_START_DB) $(REVB_START_DB:.odb=.spef) $(BUILD_REVB)/1_synth.v \
-                              flow/eco_revb.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_check.tcl flow/rvt.tcl $(CORNER_TCL) $(SDC_FILES)
+                              flow/eco_revb.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/rvt.tcl $(CORNER_TCL) $(SDC_FILES)
 	@mkdir -p $(REVB_LAYOUT)/logs
-	FLOW_BUILD=$(REVB_LAYOUT) START_DB=$(REVB_START_DB) SYNTH_NETLIST=$(BUILD_REVB)/1_synth.v ECO_ROUTE_ALL=1 \
+	FLOW_BUILD=$(REVB_LAYOUT) START_DB=$(REVB_START_DB) SYNTH_NETLIST=$(BUILD_REVB)/1_synth.v ECO_ROUTE_ALL=0 \
 	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(REVB_LAYOUT)/logs/5_2_eco_revb.log flow/eco_revb.tcl
 

@@ -237,15 +237,15 @@ puts "After $swapped flavour swaps ($setup_swaps for setup, $hold_swaps for hold
 report_corner_timing "routed, extracted, after the swaps in place" $timing
 
 # Repair with new cells routes its nets incrementally, every unchanged net
-# keeping its wiring (eco_route.tcl; with ECO_ROUTE_ALL=1 every signal net
-# is routed again), and a session of its own then runs the router's check
-# over their tiles on the coarse grid that sign-off's routing check uses.
-# It runs only with ECO_ROUTE=1. Beside kept wiring it stopped on run a3's
-# routed database with DRT-1231 (no access point) on two scan-enable pins
-# in every attempt of run a5, and run a7's first iteration took 30.5 min
-# and left 7,034 markers (runs/a4_routed_eco.rst); revision A's chain
-# therefore runs it with ECO_ROUTE_ALL=1 and then once more in place on
-# its extraction (flow.mk, ECO_ROUTE_STAGE).
+# keeping its wiring (eco_route.tcl; with ECO_ROUTE_ALL=1 every net is
+# routed again). It runs only with ECO_ROUTE=1. Beside kept wiring it
+# stopped on run a3's routed database with DRT-1231 (no access point) on two
+# scan-enable pins in every attempt of run a5, and run a7's first iteration
+# took 30.5 min and left 7,034 markers (runs/a4_routed_eco.rst); revision
+# A's chain therefore runs it with ECO_ROUTE_ALL=1 and then once more in
+# place on its extraction (flow.mk, ECO_ROUTE_STAGE). Both faults were
+# traced and mended in eco_route.tcl for revision B (run rb3); revision A's
+# chain was not run again with them.
 set route_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 if {![eco_needed] || !$route_repair} {
   set channel [open $summary w]
@@ -363,7 +363,7 @@ set channel [open $summary w]
 puts $channel "before: $before"
 puts $channel "cells added or resized: [dict size $changed]"
 puts $channel "nets changed: $rerouted; [dict get $routed near] nets beside changed cells routed again"
-puts $channel "routing: [dict get $routed kept] nets kept their wiring, [dict get $routed routed] routed; router [dict get $routed router] markers, check [dict get $routed check] markers in [dict get $routed tiles] tiles"
+puts $channel "routing: [dict get $routed kept] nets kept their wiring, [dict get $routed routed] routed; router [dict get $routed router] markers"
 puts $channel "detailed routing: $route_time s, $violations violations"
 puts $channel "after: see 6_final_timing.rpt (extracted in the final stage)"
 close $channel

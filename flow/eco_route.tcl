@@ -10,18 +10,31 @@
 # it stands and routes only the nets without wiring, then repairs its
 # markers as usual, where it may rip up any net beside one. So every
 # unchanged net keeps its wiring as a regular net, which the router judges
-# in every rule. (Run a3's first routed repair and run a4's held every other
-# net as a special net instead; the router did not judge corner spacing and
-# end-of-line rules against those, and sign-off's routing check found 74
-# and 366 markers between rerouted and held wires.)
+# in every rule over the whole die, as in the main routing stage: its count
+# of markers covers the design. (Run a3's first routed repair and run a4's
+# held every other net as a special net instead; the router did not judge
+# corner spacing and end-of-line rules against those, and sign-off's routing
+# check found 74 and 366 markers between rerouted and held wires.)
 #
 # Nets whose shapes on M1 to M3 lie over or beside a changed cell, or beside
 # a pin that the ECO moved to another net, lose their wiring too, since
-# their wires may block the pins' access. After routing, a
-# session of its own (eco_check.tcl) checks the tiles of the routed nets
-# with the router's own check: in the routing session that check reads the
-# router's copy of the design, which in run a4 still held the special nets,
-# and found none of the markers that a fresh session found.
+# their wires may block the pins' access.
+#
+# Two traps of the router beside kept wiring, both read on run r1's
+# signed-off revision A database with every wire kept (probe, runs/rb3):
+# - The clock nets' non-default rule (double spacing) is applied to every
+#   shape of their kept wiring, pin-access vias included, which the routing
+#   that made them gave the default rule: 3,673 of the 3,753 markers of the
+#   first iteration named a clock net (2,934 of them M1 spacing, between a
+#   clock via and the flop or rail beside it), and 410 of the 428 nets with
+#   the rule were named. These were the M1 markers that stayed through
+#   three iterations in runs a7 and rb1. Kept nets therefore lose the rule
+#   while the router runs and get it back after it; wires routed beside
+#   them keep the default spacing to them.
+# - Pin access, computed again with the wiring in place, found no access
+#   point for two scan-enable pins of nets that were not touched (DRT-1231)
+#   and the router stopped. As the kit's notes on ECOs advise, the nets of
+#   the pins that the router names lose their wiring too, and it runs again.
 
 set eco_route_dir [file dirname [file normalize [info script]]]
 set eco_halo_um 0.5
@@ -147,21 +160,12 @@ proc eco_near_changed {shapes halo} {
   return 0
 }
 
-# Markers of a router report: {count {net names}}. With a list of routed
-# nets, only markers that name one of them count: the router's check also
-# reports markers on untouched wiring that sign-off passes (47 in one 20 um
-# tile of run a3's final database, whose routing and DRC checks passed),
-# most of them naming a single net.
-proc eco_read_markers {violation_file {routed {}}} {
+# Markers of a router report: {count {net names}}.
+proc eco_read_markers {violation_file} {
   set violations 0
   set lines      0
   set nets       [dict create]
   set marker     0
-  set keep       [dict create]
-  # Reports escape brackets in names; the comparison drops the escapes.
-  foreach name $routed {
-    dict set keep [string map {\\ {}} $name] 1
-  }
   if {[file exists $violation_file]} {
     set channel [open $violation_file]
     while {[gets $channel line] >= 0} {
@@ -173,18 +177,9 @@ proc eco_read_markers {violation_file {routed {}}} {
         incr marker
       }
       if {[string match "srcs:*" $line]} {
-        set names [lmap {match name} [regexp -all -inline {net:(\S+)} $line] { set name }]
-        set counted [expr {![llength $routed]}]
-        foreach name $names {
-          if {[dict exists $keep [string map {\\ {}} $name]]} {
-            set counted 1
-          }
-        }
-        if {$counted} {
-          incr violations
-          foreach name $names {
-            dict set nets $name 1
-          }
+        incr violations
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+          dict set nets $name 1
         }
       }
     }
@@ -193,101 +188,10 @@ proc eco_read_markers {violation_file {routed {}}} {
   if {$lines && !$marker} {
     error "$violation_file holds no record that can be read"
   }
+  if {$violations != $marker} {
+    error "$violation_file: $marker markers but $violations source lines"
+  }
   return [list $violations [dict keys $nets]]
-}
-
-# Tiles of 60 um, as DBU boxes, that the wiring of the named nets touches.
-# The router's check over one box of run a3's rerouted nets, on the
-# routing grid of 0.57 um cells, grew past 47 GB. On a grid of 2.428 um
-# cells (the one that sign-off's routing check sets) a 60 um box of run
-# a3's final database took 25 to 33 s and 7.9 GB.
-set eco_check_tile_um  60
-set eco_check_gcell    2428
-
-proc eco_wired_tiles {names} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set step  [expr {$::eco_check_tile_um * $dbu}]
-  set grow  $dbu
-  set die   [$block getDieArea]
-  set tiles [dict create]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach shape [eco_wire_shapes [$net getWire]] {
-      lassign $shape object is_via x y x0 y0 x1 y1
-      for {set tx [expr {max(0, $x0 - $grow) / $step}]} {$tx <= ($x1 + $grow) / $step} {incr tx} {
-        for {set ty [expr {max(0, $y0 - $grow) / $step}]} {$ty <= ($y1 + $grow) / $step} {incr ty} {
-          dict set tiles $tx,$ty 1
-        }
-      }
-    }
-  }
-  set boxes {}
-  foreach key [lsort [dict keys $tiles]] {
-    lassign [split $key ,] tx ty
-    lappend boxes [list [expr {$tx * $step}] [expr {$ty * $step}] \
-      [expr {min([$die xMax], ($tx + 1) * $step)}] [expr {min([$die yMax], ($ty + 1) * $step)}]]
-  }
-  return $boxes
-}
-
-# Uniform grid lines as {origin count step}; the stage fails on any other.
-proc eco_grid_pattern {lines} {
-  set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
-  for {set i 1} {$i < [llength $lines]} {incr i} {
-    if {[lindex $lines $i] - [lindex $lines [expr {$i - 1}]] != $step} {
-      error "the routing grid is not uniform at line $i"
-    }
-  }
-  return [list [lindex $lines 0] [llength $lines] $step]
-}
-
-proc eco_set_grid {grid xpattern ypattern} {
-  $grid resetGrid
-  $grid addGridPatternX {*}$xpattern
-  $grid addGridPatternY {*}$ypattern
-}
-
-# The router's check over the tiles of the named nets, on the coarse grid;
-# the routing grid is put back afterwards, and the stage fails unless it is
-# line for line what it was. Returns {markers {net names} tiles}.
-proc eco_check {check_file names} {
-  set block [ord::get_db_block]
-  set grid  [$block getGCellGrid]
-  set xs    [$grid getGridX]
-  set ys    [$grid getGridY]
-  set xpattern [eco_grid_pattern $xs]
-  set ypattern [eco_grid_pattern $ys]
-  set die   [$block getDieArea]
-  set step  $::eco_check_gcell
-  set markers 0
-  set found   {}
-  set tiles   [eco_wired_tiles $names]
-  eco_set_grid $grid [list [$die xMin] [expr {[$die dx] / $step}] $step] \
-    [list [$die yMin] [expr {[$die dy] / $step}] $step]
-  set failed [catch {
-    foreach box $tiles {
-      file delete $check_file
-      drt::check_drc -output_file $check_file -box $box
-      lassign [eco_read_markers $check_file $names] count check_names
-      if {$count} {
-        file copy -force $check_file [file rootname $check_file]_[join $box _].rpt
-      }
-      incr markers $count
-      set found [concat $found $check_names]
-    }
-  } message]
-  eco_set_grid $grid $xpattern $ypattern
-  if {[$grid getGridX] ne $xs || [$grid getGridY] ne $ys} {
-    error "the routing grid did not come back as it was"
-  }
-  if {$failed} {
-    error "routing check: $message"
-  }
-  return [list $markers [lsort -unique $found] [llength $tiles]]
 }
 
 # A net named in a router report, as the database names it.
@@ -298,40 +202,6 @@ proc eco_find_net {name} {
     set net [$block findNet [string map {\\ {}} $name]]
   }
   return $net
-}
-
-# The tiles of the named nets in a session of their own (eco_check.tcl).
-# Returns {markers {net names} tiles}.
-proc eco_check_fresh {check_file names} {
-  set base      [file rootname $check_file]
-  set database  ${base}.odb
-  set net_file  ${base}_nets.txt
-  set result    ${base}_result.txt
-  file delete $result
-  write_db $database
-  set channel [open $net_file w]
-  puts $channel [join $names \n]
-  close $channel
-  set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
-  set ::env(ECO_CHECK_DB)     $database
-  set ::env(ECO_CHECK_NETS)   $net_file
-  set ::env(ECO_CHECK_REPORT) $check_file
-  set ::env(ECO_CHECK_RESULT) $result
-  if {[catch {exec openroad -no_init -no_splash -exit -threads $threads \
-                -log ${base}.log [file join $::eco_route_dir eco_check.tcl] >@ stdout 2>@ stderr} message]} {
-    error "the routing check session failed: $message"
-  }
-  if {![file exists $result]} {
-    error "the routing check session wrote no result"
-  }
-  set channel [open $result]
-  set found [read $channel]
-  close $channel
-  file delete $database
-  if {[llength $found] != 3} {
-    error "the routing check result cannot be read: $found"
-  }
-  return $found
 }
 
 # Sets ::eco_moved_pins from a dict of each net's pins ({cell/pin}, as
@@ -370,6 +240,59 @@ proc eco_free_near {changed {halo_um 0}} {
   return $freed
 }
 
+# Takes the non-default rule off every net that keeps its wiring, and
+# returns {net rule} pairs for eco_restore_rules.
+proc eco_drop_kept_rules {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      lappend held [list $net [$net getNonDefaultRule]]
+      $net setNonDefaultRule NULL
+    }
+  }
+  return $held
+}
+
+proc eco_restore_rules {held} {
+  foreach pair $held {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
+}
+
+# A cell named in a router message, as the database names it.
+proc eco_find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  return $inst
+}
+
+# Frees the wiring of the nets of the named pins ({cell/pin}, as the router
+# names them). Returns the names of the nets freed.
+proc eco_free_pin_nets {pins} {
+  set freed {}
+  foreach pin $pins {
+    set cut  [string last / $pin]
+    set inst [eco_find_inst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "router message names pin $pin of no cell"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "router message names pin $pin, which is not connected"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend freed [$net getName]
+    }
+  }
+  return $freed
+}
+
 # Routes the nets without wiring. changed: the cells that the ECO added,
 # moved or resized. Returns a dict of figures. The stage stops with an
 # error where markers remain (the caller writes its database aside).
@@ -397,13 +320,11 @@ proc eco_route {violation_file antenna_file changed} {
     puts "ECO routing: nets freed by name: $::env(ECO_FREE_NETS)"
   }
   # ECO_ROUTE_ALL=1: every net, clock nets included, loses its wiring and
-  # is routed again from its guides, as in the main routing stage. The
-  # incremental routing beside kept wiring took 30.5 min for its first
-  # iteration and left 7,034 markers (run a7); with only the clock nets
-  # kept (run rb1), 2,887 of the 2,901 M1 spacing markers named a kept
-  # clock net and stayed through three iterations. The clock nets keep
-  # their route guides and non-default rule, so the tree is routed as in
-  # the main stage; the skew is read again after the final stage.
+  # is routed again from its guides, as in the main routing stage (revision
+  # A's timing ECO with new cells, flow.mk). The clock nets keep their route
+  # guides and non-default rule, so the tree is routed as in the main stage;
+  # the skew is read again after the final stage. Revision B (run rb3 on)
+  # routes only the changed nets and those beside them.
   set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
   if {$route_all} {
     set all 0
@@ -455,48 +376,56 @@ proc eco_route {violation_file antenna_file changed} {
   # is, removing them left pins without access point (DRT-1231, run a5's
   # first two attempts), so they stay.
 
-  # A pin without access point (DRT-1231) frees the wiring within 1 um of
-  # it, and the router runs again, at most twice.
+  # A stop on pins without access point (DRT-1231) frees the wiring of
+  # those pins' nets, and the router runs again, at most three times.
   for {set attempt 1} {1} {incr attempt} {
     file delete $violation_file
-    if {![catch {detailed_route -output_drc $violation_file -verbose 1} message]} {
+    set held [eco_drop_kept_rules]
+    puts "ECO routing: [llength $held] kept nets route without their non-default rule"
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $violation_file -verbose 1} message]
+    set router_log [utl::teeStringEnd]
+    eco_restore_rules $held
+    if {!$failed} {
       break
     }
-    if {$attempt > 2 || ![regexp {DRT-1231} $message]} {
+    set pins [lsort -unique [lmap {match pin} \
+      [regexp -all -inline {Pin (\S+) does not have access point} $router_log] { set pin }]]
+    if {$attempt > 3 || ![regexp {DRT-1231} $message] || ![llength $pins]} {
       error "detailed routing after the ECO: $message"
     }
-    set freed [eco_free_near $changed [expr {2 * $attempt * $::eco_halo_um}]]
+    set freed [eco_free_pin_nets $pins]
+    if {![llength $freed]} {
+      error "detailed routing after the ECO: pins without access point on nets without wiring: $pins"
+    }
     incr near [llength $freed]
     set to_route [concat $to_route $freed]
-    puts "ECO routing: attempt $attempt stopped on a pin without access point; [llength $freed] more nets lose their wiring"
+    puts "ECO routing: attempt $attempt stopped on [llength $pins] pins without access point ([join $pins]); their nets lose their wiring: [join $freed]"
   }
   lassign [eco_read_markers $violation_file] router_markers names
   set seconds [expr {[clock seconds] - $start}]
   puts "ECO routing: router $router_markers markers in $seconds s"
 
-  # The tiled check judges routing beside kept wiring. With every net
-  # routed (ECO_ROUTE_ALL) no wiring is kept, the router's own count covers
-  # the whole design as in the main routing stage, and the tiled check is
-  # not run: a bare drt::check_drc also reports false markers at its tiles'
-  # edges, which sign-off's routing check leaves out, and over run a8's
-  # signed-off database (which passed that check) it read 183, so it would
-  # stop a clean routing. Sign-off's routing and drc checks judge the result.
-  if {$route_all} {
-    set check_markers 0
-    set check_names {}
-    set tiles 0
-    puts "ECO routing: every net routed, tiled check not run (the router's count covers the design)"
-  } else {
-    set check_file [file rootname $violation_file]_check.rpt
-    lassign [eco_check_fresh $check_file $to_route] check_markers check_names tiles
-    puts "ECO routing: check $check_markers markers on routed nets in $tiles tiles"
-  }
+  # The router's count covers the whole design (see the head of this file);
+  # sign-off's routing and drc checks judge the result. (A tiled check of
+  # the routed nets in a session of its own, used until run rb2, was left
+  # out: a bare drt::check_drc reports false markers at its tiles' edges,
+  # 183 over run a8's signed-off database, and, with the non-default rules
+  # back, would read the clock vias' markers above.)
   check_antennas -report_file $antenna_file
   if {![design_is_routed]} {
     error "nets are left unrouted after the ECO"
   }
-  return [dict create near $near routed [llength $to_route] kept $wired seconds $seconds \
-            router $router_markers check $check_markers tiles $tiles \
-            violations [expr {$router_markers + $check_markers}] \
-            named [lsort -unique [concat $names $check_names]]]
+  set routed_names [dict create]
+  foreach name $to_route {
+    dict set routed_names $name 1
+  }
+  set kept 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $routed_names [$net getName]] && [$net getWire] ne "NULL"} {
+      incr kept
+    }
+  }
+  return [dict create near $near routed [llength $to_route] kept $kept seconds $seconds \
+            router $router_markers violations $router_markers named [lsort -unique $names]]
 }

@@ -123,7 +123,7 @@ $(SIGNATURES)/detail_route: flow/detail_route.tcl $(FLOW_TCL) FORCE
 	$(signature)
 $(SIGNATURES)/route_extract: flow/route_extract.tcl flow/extract.tcl $(CORNER_TCL) FORCE
 	$(signature)
-$(SIGNATURES)/eco: $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_check.tcl flow/extract.tcl flow/rvt.tcl $(CORNER_TCL) FORCE
+$(SIGNATURES)/eco: $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/extract.tcl flow/rvt.tcl $(CORNER_TCL) FORCE
 	$(signature)
 $(SIGNATURES)/final: $(SDC_FILES) flow/final.tcl flow/extract.tcl flow/rvt.tcl $(CORNER_TCL) FORCE
 	$(signature)
