@@ -117,7 +117,8 @@ A reading of run a1's layout and reports gave the findings below. Each
 names the run that answers it and its state. The records are
 runs/a2_closure.rst, runs/a3_closure.rst, runs/a4_routed_eco.rst,
 runs/a8_rvt_hold.rst, runs/a9_eco_route.rst, runs/rb1_revb_route.rst,
-runs/rb2_revb_layout.rst, runs/r1_release.rst, runs/l6_two_skew_figures.rst
+runs/rb2_revb_layout.rst, runs/r1_release.rst, runs/rb3_revb_incremental.rst,
+runs/l6_two_skew_figures.rst
 and runs/l8_route_markers.rst.
 
 ====  ==============================================  ==============================================================  ========
@@ -147,9 +148,15 @@ L3    The post-route ECO lost the routed wiring       Routed repair (eco_route.t
                                                       in 2 h 41 min, SIGNOFF PASS). In the release run (run r1)
                                                       the extracted database had one design violation, so both
                                                       passes swapped in place only (2 Vt twins, no net rerouted,
-                                                      every wire kept) and it signed off. Open: the routed pass,
-                                                      when a corner needs new cells, keeps no wiring of unchanged
-                                                      nets; only the in-place pass does
+                                                      every wire kept) and it signed off. Both faults of the
+                                                      routing beside kept wiring traced (run rb3): the clock
+                                                      rule applied to kept clock vias, and pin access lost on two
+                                                      untouched scan-enable pins; mended in eco_route.tcl, and
+                                                      revision B's edit routed 3,492 of 82,704 nets, every other
+                                                      net keeping its wiring (0 markers in 23 min, sign-off
+                                                      3,429 nets rerouted). Open: revision A's routed pass, when
+                                                      a corner needs new cells, still routes every net; not run
+                                                      with the mended routing
 L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     fixed
                                                       in-place SLVT swap of the driver of each pin over the limit
                                                       (run a6); 30 scan-enable pins at FF (run a8) need new

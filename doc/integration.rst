@@ -18,10 +18,12 @@ bus.
 The block is one flat ASAP7 layout with a single supply. Measured figures in
 this datasheet come from run a1, the first full pass to GDS, built with the
 flow of commit 916acf7 and recorded in runs/a1_first_pass.rst, unless a
-table names run a3, run a8, run a9 or run r1. Run r1, the release run
-(``make signoff`` on a clean checkout of commit 1000986,
-runs/r1_release.rst), made the current layout of each revision; revision
-A's took two Vt swaps in place after routing and no new cell. Run a9, its
+table names run a3, run a8, run a9, run r1 or run rb3. Run r1, the release
+run (``make signoff`` on a clean checkout of commit 1000986,
+runs/r1_release.rst), made the current layout of revision A, which took
+two Vt swaps in place after routing and no new cell; run rb3 (commit
+f834990, runs/rb3_revb_incremental.rst) made revision B's on it, routing
+only the changed nets again. Run a9, its
 layout before, was run a3's routed database through the timing ECO with 19
 slew buffers and one resized cell and every net routed again
 (runs/a3_closure.rst, runs/a9_eco_route.rst); run a8 was the same database
@@ -503,9 +505,12 @@ models and the checks made on them are given in doc/handoff_views.rst.
 
 Revision A is frozen and built (run r1). Revision B is the functional ECO,
 which defines bits 31:24 of the control register as a dropout threshold
-(interface specification, section 12). Its layout is that of the same
-release run r1: the edit on revision A's final database with every net
-routed again, then the timing ECO in place (runs/r1_release.rst). The
+(interface specification, section 12). Its layout is that of run rb3
+(commit f834990, on run r1's revision A): the edit on revision A's final
+database with only the changed nets and those beside changed cells routed
+again, every other net keeping its wiring, then the timing ECO in place
+(runs/rb3_revb_incremental.rst). Release run r1's revision B routed every
+net again (runs/r1_release.rst). The
 table below gives how the two differ.
 
 =============================  ====================================  ========================================
@@ -540,8 +545,8 @@ in its configuration response, and revision B returns the value written.
 Revision B needs 50 ps of setup slack at SS on the restart-controlled loop
 endpoints of revision A. Run r1 leaves a worst slack of +73.4 ps over the
 110 such endpoints (``make restart_slack``; run a9: +73.1 ps; run a1: -0.3
-ps), and revision B keeps +71.5 ps with its restart term in place
-(``make restart_slack`` on run r1's revision B).
+ps), and revision B keeps +67.6 ps with its restart term in place
+(``make restart_slack`` on run rb3; run r1's revision B: +71.5 ps).
 
 10. Estimates and open items
 ============================
@@ -595,12 +600,13 @@ scan-enable pins, over the slew limit at FF in runs a3 and a8, are closed
 before routing since the repair after global route runs with the scan
 ports freed (worst slew 313.9 ps at FF).
 
-Revision B (run r1) is not signed off: its sign-off leaves only the
-equivalence check open, which leaves four registers of the tag hash
-undecided within its fixed SAT budget (a ``tool:`` row in signoff/pending;
-the own check ``make equiv_points`` proves them equal). Its layout change
-routes every net again (38,836 nets rerouted by sign-off's count), where
-the specification asks for the changed nets only.
+Revision B (run rb3, as run r1 before it) is not signed off: its sign-off
+leaves only the equivalence check open, which leaves four registers of the
+tag hash undecided within its fixed SAT budget (a ``tool:`` row in
+signoff/pending; the own check ``make equiv_points`` proves them equal).
+Its layout change routes only the changed nets and those beside changed
+cells again (3,429 nets rerouted by sign-off's count; run r1, which routed
+every net again: 38,836).
 
 Run a1's setup miss at SS, its hold misses at FF, its shift-mode hold misses
 on the raw resets and all but one of its 58 slew pins at SS are closed in

@@ -93,31 +93,28 @@ chain list.
 5. Routing and sign-off
 =======================
 
-Every net, clock nets included, is routed again from its route guides
-(``ECO_ROUTE_ALL=1``, ``flow/eco_route.tcl``), as in revision A's main
-routing stage, which converges (run a3: 2 h 2 min). The clock nets keep
-their guides and non-default rule, and the tree's cells stay where they
-are; the skew is read again on the result. Routing only the changed nets
-beside the kept wiring of the others was tried on revision A's timing
-repair: holding the others as special nets left markers against them that
-sign-off found (runs a3 and a4), and the router's incremental mode stopped
-on two pins without access point (run a5), then took 30.5 min for its
-first iteration and left 7,034 markers (run a7, runs/a4_routed_eco.rst).
-Keeping only the clock wiring (run rb1) left about 2,900 M1 spacing
-markers, nearly all naming a kept clock net, through three iterations
-(runs/rb1_revb_route.rst). With no wiring kept, the router's own count
-covers the whole design; the tiled check of ``flow/eco_check.tcl``, which
-judges routing beside kept wiring, is not run in this mode, since it
-counts drt::check_drc's false markers at its tiles' edges (183 on run a8's
-signed-off database).
+Only the changed nets are routed again: the nets whose pins the edit
+changed, those whose M1 to M3 wiring lies within 0.5 um of a changed cell
+or of a pin that moved to another net (their wires may block the new pins'
+access), and the nets of any pin that the router finds without access
+point (``flow/eco_route.tcl``). Every other net, clock nets included,
+keeps its wiring as a regular net, which the router judges in every rule
+over the whole die. Two traps of the router beside kept wiring are mended
+there (run rb3, ``runs/rb3_revb_incremental.rst``): the clock tree's
+non-default rule, which the router applies to every shape of a kept clock
+net, pin-access vias included, is taken off the kept nets while the router
+runs and put back after it; and pins without access point (DRT-1231) free
+their nets and the router runs again. Runs rb1, rb2 and release run r1
+routed every net again from its guides (``ECO_ROUTE_ALL=1``), since
+routing beside kept wiring had not converged (runs a5, a7 and rb1); those
+runs' M1 markers were the clock rule's.
 
 The edit stage writes the revision's routed database (``5_2_route.odb`` in
 ``build/revb``); extraction, the timing ECO in place (``flow/eco.tcl``:
 flavour swaps that keep every wire) and the final stage then run there
 through the same rules as revision A's.
 
-Because every signal net is routed again, the edit also carries revision
-A's open slew repair: the far loads of each net over the slew limit less
+The edit also carries revision A's slew repair: the far loads of each net over the slew limit less
 the design margin, on revision A's extracted wiring, get a buffer of their
 own (``split_slew_loads``, ``flow/eco_slew.tcl``), as in run a4. These
 buffers count among the cells added.
@@ -125,6 +122,7 @@ buffers count among the cells added.
 The routed database is extracted and timed at every corner and mode.
 ``signoff/greenbrier_eco.toml`` holds revision B's sign-off: the same
 locked limits, a ``[frozen]`` table against revision A's final database
-(clock tree, ports, pins, outline and placement, with the removed fill
-listed as an exception with its reason), a goal of at most 300 cells added
+(clock tree, ports, pins, outline and placement, with the eight new
+flip-flops and the removed tie cells of the used spares listed as
+exceptions with their reason), a goal of at most 300 cells added
 or moved, and equivalence to the patched RTL.

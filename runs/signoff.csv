@@ -24,11 +24,11 @@ greenbrier-revb,die_area_um2,35597.8
 greenbrier-revb,eco_cells_added_moved,102
 greenbrier-revb,excepted_endpoints,266
 greenbrier-revb,exceptions,12
-greenbrier-revb,hold_slack_ns,0.006175
+greenbrier-revb,hold_slack_ns,0.00634
 greenbrier-revb,max_delays_ns,1.111
 greenbrier-revb,period_ns,1.111
-greenbrier-revb,power_mw,59.1429
-greenbrier-revb,setup_slack_ns,0.00919
+greenbrier-revb,power_mw,59.1449
+greenbrier-revb,setup_slack_ns,0.005535
 greenbrier-revb,synth_cells,78119
 greenbrier-revb,timed_endpoints,74678
-greenbrier-revb,wire_length_um,527835
+greenbrier-revb,wire_length_um,527973

@@ -36,25 +36,29 @@ of `build/greenbrier`, revision B's those of `build/revb`
 
 Each figure names the run that measured it (records in `runs/`). SRAM
 timing and power rest on the macro's typical-only view and are estimates.
-The figures of both revisions are those of the release run r1
+Revision A's figures are those of the release run r1
 (runs/r1_release.rst): `make signoff THREADS=8 RECORD=--record` on a
 clean clone of commit 1000986 with no build folder, which built revision
 A to GDS, signed it off, ran the own checks, then made revision B's edit
 on that final database, routed, signed and checked it, and recorded both
-sets of rows of `runs/signoff.csv`. Runs a9 (revision A) and rb2
-(revision B) gave the figures before it (runs/a9_eco_route.rst,
+sets of rows of `runs/signoff.csv`. Revision B's figures are those of run
+rb3 (runs/rb3_revb_incremental.rst): `make signoff_b` at commit f834990
+on run r1's revision A, in which the edit routes only the changed nets
+and those beside changed cells again; run r1's revision B, which routed
+every net again, is in its record. Runs a9 (revision A) and rb2
+(revision B) gave the figures before them (runs/a9_eco_route.rst,
 runs/rb2_revb_layout.rst).
 
-| Target (specification) | Limit | Revision A, run r1 | Revision B, run r1 | Source |
+| Target (specification) | Limit | Revision A, run r1 | Revision B, run rb3 | Source |
 |---|---|---|---|---|
 | Throughput, descriptors per 1,000 cycles | at least 937 | 937.5 | 937.5 | signoff bench |
 | Verdict latency, cycles | at most 8 | 6 | 6 | signoff bench |
-| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +2.0 ps (TT +152.0, FF +209.0) | +9.2 ps (TT +154.0, FF +206.2) | signoff slack |
-| Hold, func and shift modes | 0 ps | +8.2 ps at SS, +7.8 TT, +7.0 FF | +7.3 ps at SS, +6.8 TT, +6.2 FF | signoff slack |
-| Setup on restart-controlled loop endpoints | at least 50 ps | +73.4 ps | +71.5 ps | `make restart_slack` |
-| Slew (Liberty limit) | 320 ps | met at every corner (worst 313.9 ps at FF) | met at every corner (worst 290.8 ps at FF) | signoff electrical |
-| Skew within clk_core | 80 ps | 69.9 ps SS, 54.9 TT, 46.8 FF | 70.3 ps SS, 53.7 TT, 45.6 FF | `make clock_report` |
-| Idle power over full load | at most 15% | 13.9% (2.512 of 18.104 mW, standard cells at TT) | 13.9% (2.526 of 18.127 mW) | `make idle_power` |
+| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +2.0 ps (TT +152.0, FF +209.0) | +5.5 ps (TT +151.3, FF +208.9) | signoff slack |
+| Hold, func and shift modes | 0 ps | +8.2 ps at SS, +7.8 TT, +7.0 FF | +8.1 ps at SS, +7.5 TT, +6.3 FF | signoff slack |
+| Setup on restart-controlled loop endpoints | at least 50 ps | +73.4 ps | +67.6 ps | `make restart_slack` |
+| Slew (Liberty limit) | 320 ps | met at every corner (worst 313.9 ps at FF) | met at every corner (worst 291.8 ps at SS) | signoff electrical |
+| Skew within clk_core | 80 ps | 69.9 ps SS, 54.9 TT, 46.8 FF | 71.0 ps SS, 54.9 TT, 46.8 FF | `make clock_report` |
+| Idle power over full load | at most 15% | 13.9% (2.512 of 18.104 mW, standard cells at TT) | 13.9% (2.527 of 18.129 mW) | `make idle_power` |
 | Static IR drop per rail | 3% | 1.43% (10.0 mV VSS; VDD 1.39%) | 1.43% (10.0 mV VSS; VDD 1.39%) | signoff ir |
 | Power on the workload | | 59.1 mW (macros 41.0 mW) | 59.1 mW (macros 41.0 mW) | signoff power |
 | SLVT share of cells | at most 32% | 4.0% (3,418 cells; 1 RVT cell, the rest LVT) | 4.1% (3,486 cells; 1 RVT cell, the rest LVT) | `make design_figures` |
@@ -65,7 +69,7 @@ runs/rb2_revb_layout.rst).
 | DRC and LVS | clean | passed (DRC on 77 of 384 windows) | passed (DRC on 77 of 384 windows) | signoff drc and lvs |
 | Bench coverage, lines and branches | 90% | 99.8% and 98.9% | 99.8% and 98.9% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| ECO cells added or moved | at most 300 | | 102 added (with 17 slew buffers and 18 repair buffers), 0 moved; 34 resized, 50 tie cells removed | `signoff/greenbrier_eco.toml` goal, frozen |
+| ECO cells added or moved | at most 300 | | 102 added (with 17 slew buffers and 18 repair buffers), 0 moved; 34 resized, 50 tie cells removed; 3,429 nets rerouted (run r1: 38,836) | `signoff/greenbrier_eco.toml` goal, frozen |
 | Equivalence to the RTL | proved (sign-off) | proved (signoff equiv) | 4 of 17,822 registers undecided by signoff equiv (`tool:` row); proved by `make equiv_points` | signoff equiv, `make equiv_points` |
 
 ## Status
@@ -101,6 +105,17 @@ That exit status is therefore not a sign-off of revision B. The release
 goes ahead from these routed databases with that row open, and revision B
 stays not signed off until the check decides those registers.
 
+**After release 1.0: revision B routes only the changed nets (commit
+f834990, run rb3).** `make signoff_b` at commit f834990, on run r1's
+revision A (runs/rb3_revb_incremental.rst), made revision B's edit again
+with only the changed nets and those beside changed cells routed (3,429
+nets rerouted by sign-off's count, against run r1's 38,836):
+`signoff run signoff/greenbrier_eco.toml` printed SIGNOFF OPEN with 27
+checks passed and `equiv` open on the same four registers (the `tool:`
+row), and every own check and `_bad` target on its files behaved as it
+must. Revision B's column above is this run's. It is not a release run:
+revision A was not built again at that commit.
+
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
 or a failing test, given in its commit message. The outline is fixed in
@@ -130,14 +145,14 @@ on their RVT views), and (run a6) the SLVT twin of each driver of a pin
 over the slew limit, which closed the SS slew pin. With `ECO_ROUTE=1` it also repairs with new cells (a slew
 split that drives the far loads of each slew-missing net from a new buffer,
 then `repair_design`, `repair_timing`, `repair_hold`) and routes them with
-`flow/eco_route.tcl`, whose closing check (`flow/eco_check.tcl`, the
-router's own check in 60 um tiles on sign-off's coarse grid) runs in a
-session of its own. In run a4 that repair met hold (+9.1 ps at SS) and
+`flow/eco_route.tcl` (until run rb2 with a closing check, `flow/eco_check.tcl`,
+the router's own check in 60 um tiles on sign-off's coarse grid, run in a
+session of its own). In run a4 that repair met hold (+9.1 ps at SS) and
 slew at every corner, but its routing, which held every other net as a
 special net, failed sign-off's routing and DRC checks (370 and 117
 markers against held wires). Incremental routing beside the regular wiring
 (run a5) stopped in four attempts with DRT-1231 on two scan-enable pins
-that had no access point; the cause was not found. With those pins' nets
+that had no access point. With those pins' nets
 freed too (run a7, `ECO_FREE_NETS`) the router's first iteration named no
 pin without access point, but it took 30 minutes and left 7,034 markers,
 and the run was stopped at the end of the session (runs/a4_routed_eco.rst).
@@ -159,7 +174,19 @@ found nothing to repair (setup at SS +12.9 ps, no slew or capacitance
 violation). In run r1 the first pass needed no new cell (2 Vt swaps in
 place, one for hold, one for slew), so no net was routed again and every
 wire was kept; the repair with new cells, when a corner needs it, still
-routes every net again (design review L3, open in part).
+routes every net again (design review L3, open in part). Run rb3
+(runs/rb3_revb_incremental.rst) traced both faults of the routing beside
+kept wiring on run r1's signed-off database: the router applies the
+clock tree's non-default rule (double spacing) to every shape of a kept
+clock net, pin-access vias included, which gave 3,673 of 3,753 markers
+of a first iteration with nothing changed, and pin access computed with
+the wiring in place finds no access point on two untouched scan-enable
+pins. `flow/eco_route.tcl` now takes the rule off the kept nets while the
+router runs (sign-off's routing check, too, holds such nets to the LEF's
+spacing) and frees the nets of pins that the router names without access
+point, then runs it again; the tiled check was removed. Revision A's chain
+still routes every net when its ECO needs new cells; it was not run with
+the new routing.
 
 **Revision B.** Its RTL and bench pass `make revb_bench` and `make
 revb_function` (lock, design, bench 16/16, coverage 99.8% of lines and
@@ -168,16 +195,20 @@ was reviewed and the findings are in doc/design_review.rst. The netlist
 edit (run r1) on revision A's final database added 102 cells (with 17 slew
 buffers on nets over 272 ps and 18 repair buffers on the new logic), moved
 none, used 31 spare cells, removed 50 tie cells, grew chain 0 from 2,214 to
-2,222 flops and routed every net again (1 h 33 min, 0 markers); the
-in-place ECO then gave 34 cells their SLVT twins (setup at SS from -24.2
-ps, on the new restart term, to +9.2 ps). `signoff/greenbrier_eco.toml`
+2,222 flops. In run rb3 it routed again only the changed nets, those
+beside changed cells and the two nets of the pins without access point
+(3,492 of 82,704 nets; 0 markers after 5 iterations, 23 min with a first
+attempt that stopped on those pins), and every other net, clock nets
+included, kept its wiring; the in-place ECO then gave 34 cells their SLVT
+twins (setup at SS from -19.9 ps, on the new restart term, to +5.5 ps).
+Run r1's edit routed every net again (1 h 33 min, 0 markers; setup at SS
++9.2 ps after 34 swaps). `signoff/greenbrier_eco.toml`
 (name `greenbrier-revb`) holds its sign-off: the locked limits,
 `[frozen]` against revision A's final database, at most 300 cells added or
 moved, and equivalence to the patched RTL. The specification asks for
-incremental routing of the changed nets only; the edit routes every net
-again, since routing beside kept wiring did not converge (runs a5, a7 and
-rb1), and sign-off's `frozen` check counts 38,836 nets rerouted (open,
-design review L3).
+incremental routing of the changed nets only: sign-off's `frozen` check
+counts 3,429 nets rerouted in run rb3 (run r1: 38,836), with clock tree,
+ports, pins, pin order, outline and placement unchanged.
 
 **Hand-off views.** `make handoff_a` and `make handoff_b` built every
 view of both revisions from run r1 (three SPEFs, LEF, netlists with and
@@ -241,7 +272,7 @@ rb2), so CI stops at placement. Other targets:
 | `make synth`, `make floorplan`, `make place` | one flow stage each, restarting from the last checkpoint whose inputs changed |
 | `make cts`, `make route`, `make final` | clock tree, global and detailed routing, final netlist, DEF and GDS |
 | `make eco` | timing ECO on the routed database, in the chain to the final stage: revision A's runs twice, first with repair by new cells (slew split, design, setup and hold repair) and every net routed again from its guides (`5_3_1_eco_route.odb`), then Vt swaps in place by `swapMaster` on that database's extraction; revision B's runs in place only, its routing coming from the edit |
-| `make revb_layout` | revision B's netlist ECO (with the slew split) and routing of every net, then extraction, the timing ECO in place, final database and GDS in `build/revb` |
+| `make revb_layout` | revision B's netlist ECO (with the slew split) and routing of the changed nets and those beside changed cells, every other net keeping its wiring, then extraction, the timing ECO in place, final database and GDS in `build/revb` |
 | `make revb_src`, `make revb_bench`, `make revb_function`, `make revb_synth` | revision B: patched copy in `build/revb`, its bench, coverage and mutants, its netlist |
 | `make handoff` | hand-off views of each revision (doc/handoff_views.rst) |
 | `make power_sources` | the supply feed points of `signoff/greenbrier.toml`, from the floorplan |
