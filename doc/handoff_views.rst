@@ -123,13 +123,19 @@ a9 and r1 only two things were read: the GDS is byte for byte equal to
 ``6_final.gds``, and the first entry of the ``verdict_data[9]`` rise table
 is ordered SS > TT > FF (run a9: 801.6, 594.0 and 474.8 ps; run r1: 801.8,
 594.0 and 474.7 ps), as each corner is written in a session of its own.
-Revision B's views were written from the final databases of runs rb2 and
-r1 (``make handoff_b``); the checks below were not run on them either. Of
-run r1's, the GDS is byte for byte equal to its ``6_final.gds``, the
-``verdict_data[9]`` rise entry reads 804.0, 595.9 and 476.3 ps at SS, TT
-and FF, the LEF abstract equals revision A's of the same run but for the
-header lines that name the source, and the two SDCs equal revision A's
-once the header lines and the reference pins are taken out.
+Revision B's views were written from the final databases of runs rb2, r1
+and rb3 (``make handoff_b``); the checks below were not run on them
+either. Of run r1's, the GDS is byte for byte equal to its
+``6_final.gds``, the ``verdict_data[9]`` rise entry reads 804.0, 595.9 and
+476.3 ps at SS, TT and FF, the LEF abstract equals revision A's of the
+same run but for the header lines that name the source, and the two SDCs
+equal revision A's once the header lines and the reference pins are taken
+out. The same four things were read on run rb3's views (3 min 49 s,
+written in the run's clone beside release run r2's routing): GDS equal to
+its ``6_final.gds``; ``verdict_data[9]`` 804.5, 595.6 and 475.7 ps; LEF
+equal to run r1's revision A abstract but for the header lines; SDCs equal
+to run r1's revision A SDCs once header lines and reference pins are
+taken out.
 
 =====================  ======================================================================
 View                   Check and result

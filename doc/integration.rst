@@ -529,12 +529,13 @@ Layout change                                                        at most 300
 
 Both revisions have the same footprint, pins and port budgets, so the chip
 floorplan and constraints serve either: revision B's LEF abstract (``make
-handoff_b``, run r1) equals revision A's (run r1) but for the header lines
+handoff_b``, run rb3) equals revision A's (run r1) but for the header lines
 that name its source, and sign-off's ``[frozen]`` check found ports, pins,
 pin order and outline unchanged. The hand-off SDCs of the two differ only in
-the flip-flop clock pin to which the port budgets are referred, which the
-rerouted clock wiring of revision B moved (compared line by line on run
-r1's views, with the reference pins and header lines taken out). An
+the flip-flop clock pin to which the port budgets are referred, the
+register nearest the mean clock arrival, which differs between the two
+revisions' extractions (compared line by line on run rb3's and run r1's
+views, with the reference pins and header lines taken out). An
 integrator selects a
 revision by taking its own set of GDS, netlists, SPEF, Liberty and scan chain
 order. Because revision B adds flip-flops to the chains, the test program must

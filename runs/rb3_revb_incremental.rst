@@ -249,6 +249,22 @@ whose last check ended at 662 s, and the own checks). Sign-off's routing check n
 with a non-default rule to the LEF's spacing, not to that rule's, as the
 stage's routing now does for kept nets.
 
+Hand-off views
+==============
+
+``make handoff_b`` in the run's clone, with ``-o`` on both revisions'
+final files, ran beside release run r2's revision A routing and exited 0
+after 3 min 49 s. Read of the views: the GDS is byte for byte equal to
+``build/revb/6_final.gds``; the first ``verdict_data[9]`` rise entry is
+804.5, 595.6 and 475.7 ps at SS, TT and FF; the LEF abstract equals run
+r1's revision A abstract but for the two header lines that name the
+source; both SDCs equal run r1's revision A SDCs once the header lines and
+the ``-reference_pin`` options are taken out. The reference pin, the
+register nearest the mean clock arrival, differs from revision A's
+(``u_report_path.u_queue.g_entry[3].entry[376]_reg/CLK`` against
+``g_entry[4].entry[264]_reg/CLK`` in func mode). The other checks of
+doc/handoff_views.rst were not run on these views.
+
 Weaknesses
 ==========
 

@@ -215,7 +215,8 @@ view of both revisions from run r1 (three SPEFs, LEF, netlists with and
 without supply pins, Liberty at SS, TT and FF, both SDCs and the GDS, with
 checksums; doc/handoff_views.rst). Each GDS equals its `6_final.gds`, and
 revision B's LEF equals revision A's but for the header lines that name
-the source.
+the source. `make handoff_b` built revision B's views again from run rb3
+(exit 0 in 3 min 49 s), with the same four things read on them.
 
 The cell count is well above the planned 50,000 even at the smallest
 `PROFILE_ENTRIES` (16): the report path's 16-entry request queue and
