@@ -250,9 +250,9 @@ It runs the sign-off tool's lock, design, bench, coverage (90% of lines and
 branches) and mutant checks, then revision B's lock, design and bench
 checks; beside them the flow through placement, then `signoff run --early`
 on the placed database, the floorplan check and its damaged-copy check
-together. `.ci/run` on a clean clone of commit 1000986 took 6 min 51 s
-on the host of run r1 (exit 0, beside revision B's 8-thread routing); on
-the earlier host it took 17 min 26 s at 69d3f30. The whole sign-off is
+together. `.ci/run` on a clean clone of commit a0ce09a took 6 min 32 s
+on the host of run r1 (exit 0, beside release run r2's 8-thread routing);
+on the earlier host it took 17 min 26 s at 69d3f30. The whole sign-off is
 
     make signoff
 
@@ -264,7 +264,8 @@ revision B's files (`make signoff_b`). Each own check runs with its `_bad`
 target. A failing own check counts as open only while `signoff/pending`
 lists it under its own name. Detailed routing runs on 8 threads and up
 to 38 GB of memory (run r1: 1 h 28 min for revision A, 1 h 33 min for
-revision B's edit, on a host about twice as fast as that of runs a1 to
+revision B's edit when it routed every net, 23 min in run rb3 with only
+the changed nets, on a host about twice as fast as that of runs a1 to
 rb2), so CI stops at placement. Other targets:
 
 | Target | What it does |
