@@ -118,7 +118,7 @@ names the run that answers it and its state. The records are
 runs/a2_closure.rst, runs/a3_closure.rst, runs/a4_routed_eco.rst,
 runs/a8_rvt_hold.rst, runs/a9_eco_route.rst, runs/rb1_revb_route.rst,
 runs/rb2_revb_layout.rst, runs/r1_release.rst, runs/rb3_revb_incremental.rst,
-runs/l6_two_skew_figures.rst
+runs/r2_release_attempt.rst, runs/l6_two_skew_figures.rst
 and runs/l8_route_markers.rst.
 
 ====  ==============================================  ==============================================================  ========
@@ -155,8 +155,10 @@ L3    The post-route ECO lost the routed wiring       Routed repair (eco_route.t
                                                       revision B's edit routed 3,492 of 82,704 nets, every other
                                                       net keeping its wiring (0 markers in 23 min, sign-off
                                                       3,429 nets rerouted). Open: revision A's routed pass, when
-                                                      a corner needs new cells, still routes every net; not run
-                                                      with the mended routing
+                                                      a corner needs new cells, still routes every net; with the
+                                                      mended routing (run r2, 18 new cells) it stopped twice on
+                                                      pins without access point and then stayed at 102 markers
+                                                      for 60 iterations, so it keeps routing every net
 L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     fixed
                                                       in-place SLVT swap of the driver of each pin over the limit
                                                       (run a6); 30 scan-enable pins at FF (run a8) need new

@@ -116,6 +116,22 @@ row), and every own check and `_bad` target on its files behaved as it
 must. Revision B's column above is this run's. It is not a release run:
 revision A was not built again at that commit.
 
+**Release run at f834990 (run r2), stopped.** A clean-checkout `make
+signoff` of commit f834990 (runs/r2_release_attempt.rst) gave another
+revision A layout than run r1's, since synthesis does not repeat run to
+run (six more runs of `flow/synth.tcl` gave six different netlists, same
+cell count; cause not found). Its extracted routed database kept 2 design
+violations after the swaps in place, so revision A's ECO repaired with 18
+new cells and began routing every net again, which with revision B after
+it would not have ended within the session; it was stopped. Revision A's
+ECO with the incremental routing (commit 5594714) stayed at 102 markers
+for 60 iterations, so revision A's chain keeps routing every net (commit
+8b15f0a reverts it). No release run has built both revisions with
+revision B's incremental routing; revision B's incremental routing has
+converged on run r1's revision A only, and on another revision A layout
+it may stop as revision A's did (the stage then fails; it does not fall
+back to routing every net).
+
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
 or a failing test, given in its commit message. The outline is fixed in
@@ -185,8 +201,8 @@ pins. `flow/eco_route.tcl` now takes the rule off the kept nets while the
 router runs (sign-off's routing check, too, holds such nets to the LEF's
 spacing) and frees the nets of pins that the router names without access
 point, then runs it again; the tiled check was removed. Revision A's chain
-still routes every net when its ECO needs new cells; it was not run with
-the new routing.
+still routes every net when its ECO needs new cells: with the new routing
+(run r2) its ECO stayed at 102 markers.
 
 **Revision B.** Its RTL and bench pass `make revb_bench` and `make
 revb_function` (lock, design, bench 16/16, coverage 99.8% of lines and
