@@ -102,8 +102,16 @@ end-of-line keep-out (24 on M2), 28 recheck, 20 metal spacing (17 on M3),
 16 short (M2 and M3), 5 end-of-line spacing and 1 cut spacing marker; the
 nets named most are VSS (25) and the scan-enable nets ``net7947``,
 ``net7882``, ``net7852`` and ``net7872``, all four split by the slew
-repair, so among the routed nets. Which of the named
-wires were kept and which routed was not read. The stage stopped with
+repair, so among the routed nets. Read afterwards (a probe session
+outside the repository that compared each named net's wire shapes in
+``5_2_route.odb`` and in the stage's ``5_3_1_eco_route_violations.odb``):
+of the 62 signal nets named, 43 were routed again, 5 are new and 14 kept
+their wiring; 28 markers name one routed net alone, 20 two routed nets, 23
+a routed net and a rail, 22 a kept and a routed net, 7 a new net (alone,
+with a rail or with a kept net) and 2 a kept net and a rail. So the
+markers lie in the new routing and against the wiring beside it, not
+between kept wires; the router did not rip up the kept nets beside them
+in 60 iterations. The stage stopped with
 "102 routing violations remain after the ECO" and make with exit 2 after
 47 min 25 s.
 
