@@ -363,7 +363,7 @@ set channel [open $summary w]
 puts $channel "before: $before"
 puts $channel "cells added or resized: [dict size $changed]"
 puts $channel "nets changed: $rerouted; [dict get $routed near] nets beside changed cells routed again"
-puts $channel "routing: [dict get $routed kept] nets kept their wiring, [dict get $routed routed] routed; router [dict get $routed router] markers"
+puts $channel "routing: [dict get $routed kept] nets kept their wiring, [dict get $routed routed] routed; router [dict get $routed router] markers[expr {[dict get $routed fallback] ? "; every net routed again after the routing beside kept wiring" : ""}]"
 puts $channel "detailed routing: $route_time s, $violations violations"
 puts $channel "after: see 6_final_timing.rpt (extracted in the final stage)"
 close $channel

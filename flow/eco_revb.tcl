@@ -809,7 +809,7 @@ foreach inst $spares {
 note "Cells moved: [llength $moved] [join $moved]"
 note "Cells added and moved: $counted of $cell_limit"
 note "Nets changed: [llength [lsort -unique $rerouted]]; [dict get $routed near] nets beside changed cells routed again"
-note "Routing: [dict get $routed kept] nets kept their wiring, [dict get $routed routed] routed; router [dict get $routed router] markers"
+note "Routing: [dict get $routed kept] nets kept their wiring, [dict get $routed routed] routed; router [dict get $routed router] markers[expr {[dict get $routed fallback] ? "; every net routed again after the routing beside kept wiring" : ""}]"
 note "Detailed routing: $route_time s, $violations violations"
 note "Stage time [expr {[clock seconds] - $stage_start}] s"
 

@@ -293,6 +293,46 @@ proc eco_free_pin_nets {pins} {
   return $freed
 }
 
+# Frees the wiring of every net, clock nets included; returns their count.
+proc eco_free_all {} {
+  set all    0
+  set clocks 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {[$net getSigType] eq "CLOCK"} {
+        incr clocks
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+  }
+  puts "ECO routing: the wiring of $all more nets ($clocks clock nets) is freed"
+  return $all
+}
+
+# The nets without wiring that have pins to join; fails on any without a
+# route guide.
+proc eco_nets_to_route {} {
+  set to_route {}
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1} {
+      lappend to_route [$net getName]
+      if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+      }
+    }
+  }
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets to route have no route guide: [lrange $unguided 0 9]"
+  }
+  return $to_route
+}
+
 # Routes the nets without wiring. changed: the cells that the ECO added,
 # moved or resized. Returns a dict of figures. The stage stops with an
 # error where markers remain (the caller writes its database aside).
@@ -327,45 +367,18 @@ proc eco_route {violation_file antenna_file changed} {
   # routes only the changed nets and those beside them.
   set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
   if {$route_all} {
-    set all 0
-    set clocks 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        if {[$net getSigType] eq "CLOCK"} {
-          incr clocks
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr all
-      }
-    }
-    incr near $all
-    puts "ECO routing: ECO_ROUTE_ALL frees the wiring of $all more nets ($clocks clock nets)"
+    incr near [eco_free_all]
   }
 
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_clock_layer-$::max_routing_layer
   set start    [clock seconds]
-  set to_route {}
-  set unguided {}
+  set to_route [eco_nets_to_route]
   set wired    0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       incr wired
-      continue
     }
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$pins > 1} {
-      lappend to_route [$net getName]
-      if {[llength [$net getGuides]] == 0} {
-        lappend unguided [$net getName]
-      }
-    }
-  }
-  if {[llength $unguided]} {
-    error "[llength $unguided] nets to route have no route guide: [lrange $unguided 0 9]"
   }
   puts "ECO routing: $wired nets keep their wiring, [llength $to_route] to route"
 
@@ -377,7 +390,12 @@ proc eco_route {violation_file antenna_file changed} {
   # first two attempts), so they stay.
 
   # A stop on pins without access point (DRT-1231) frees the wiring of
-  # those pins' nets, and the router runs again, at most three times.
+  # those pins' nets, and the router runs again, at most three times. If
+  # the routing beside kept wiring still stops, or ends with markers, every
+  # net loses its wiring and is routed again from its guides, once: run r2's
+  # revision A ECO stayed at 102 markers in the new routing for 60
+  # iterations, where routing every net converged in runs a9, rb2 and r1.
+  set fallback 0
   for {set attempt 1} {1} {incr attempt} {
     file delete $violation_file
     set held [eco_drop_kept_rules]
@@ -387,22 +405,37 @@ proc eco_route {violation_file antenna_file changed} {
     set router_log [utl::teeStringEnd]
     eco_restore_rules $held
     if {!$failed} {
-      break
+      lassign [eco_read_markers $violation_file] router_markers names
+      if {!$router_markers || $route_all} {
+        break
+      }
+      set reason "the routing beside kept wiring ended with $router_markers markers"
+    } else {
+      set pins [lsort -unique [lmap {match pin} \
+        [regexp -all -inline {Pin (\S+) does not have access point} $router_log] { set pin }]]
+      if {![regexp {DRT-1231} $message] || ![llength $pins]} {
+        error "detailed routing after the ECO: $message"
+      }
+      if {$attempt <= 3} {
+        set freed [eco_free_pin_nets $pins]
+        if {[llength $freed]} {
+          incr near [llength $freed]
+          set to_route [concat $to_route $freed]
+          puts "ECO routing: attempt $attempt stopped on [llength $pins] pins without access point ([join $pins]); their nets lose their wiring: [join $freed]"
+          continue
+        }
+      }
+      if {$route_all} {
+        error "detailed routing after the ECO: pins without access point on nets without wiring: $pins"
+      }
+      set reason "attempt $attempt stopped on [llength $pins] pins without access point ([join $pins])"
     }
-    set pins [lsort -unique [lmap {match pin} \
-      [regexp -all -inline {Pin (\S+) does not have access point} $router_log] { set pin }]]
-    if {$attempt > 3 || ![regexp {DRT-1231} $message] || ![llength $pins]} {
-      error "detailed routing after the ECO: $message"
-    }
-    set freed [eco_free_pin_nets $pins]
-    if {![llength $freed]} {
-      error "detailed routing after the ECO: pins without access point on nets without wiring: $pins"
-    }
-    incr near [llength $freed]
-    set to_route [concat $to_route $freed]
-    puts "ECO routing: attempt $attempt stopped on [llength $pins] pins without access point ([join $pins]); their nets lose their wiring: [join $freed]"
+    puts "ECO routing: $reason; every net is routed again from its guides"
+    incr near [eco_free_all]
+    set to_route [eco_nets_to_route]
+    set route_all 1
+    set fallback 1
   }
-  lassign [eco_read_markers $violation_file] router_markers names
   set seconds [expr {[clock seconds] - $start}]
   puts "ECO routing: router $router_markers markers in $seconds s"
 
@@ -427,5 +460,6 @@ proc eco_route {violation_file antenna_file changed} {
     }
   }
   return [dict create near $near routed [llength $to_route] kept $kept seconds $seconds \
-            router $router_markers violations $router_markers named [lsort -unique $names]]
+            router $router_markers violations $router_markers named [lsort -unique $names] \
+            fallback $fallback]
 }
