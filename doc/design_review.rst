@@ -154,11 +154,15 @@ L3    The post-route ECO lost the routed wiring       Routed repair (eco_route.t
                                                       untouched scan-enable pins; mended in eco_route.tcl, and
                                                       revision B's edit routed 3,492 of 82,704 nets, every other
                                                       net keeping its wiring (0 markers in 23 min, sign-off
-                                                      3,429 nets rerouted). Open: revision A's routed pass, when
-                                                      a corner needs new cells, still routes every net; with the
-                                                      mended routing (run r2, 18 new cells) it stopped twice on
-                                                      pins without access point and then stayed at 102 markers
-                                                      for 60 iterations, so it keeps routing every net
+                                                      3,429 nets rerouted). Revision A's routed pass with the
+                                                      mended routing (run r2, 18 new cells): stopped twice on
+                                                      pins without access point, then 102 markers for 60
+                                                      iterations; once more with those nets freed first, 0
+                                                      markers in 27 min and SIGNOFF PASS (seeded build). Both
+                                                      chains now route incrementally and fall back to every
+                                                      net where that does not end clean. Open: the fallback
+                                                      is not exercised by a run, and no release run has
+                                                      built both revisions this way
 L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     fixed
                                                       in-place SLVT swap of the driver of each pin over the limit
                                                       (run a6); 30 scan-enable pins at FF (run a8) need new

@@ -27,7 +27,8 @@ ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(REVB_LAYOUT)))
 # Runs rb1 and rb2 and release run r1 routed every net again
 # (ECO_ROUTE_ALL=1), since the router's incremental mode beside kept wiring
 # had not converged (runs a7 and rb1); its two faults are mended in
-# flow/eco_route.tcl.
+# flow/eco_route.tcl, which routes every net again if the routing beside
+# kept wiring does not end clean.
 $(REVB_LAYOUT)/5_2_route.odb: $(REVB_START_DB) $(REVB_START_DB:.odb=.spef) $(BUILD_REVB)/1_synth.v \
                               flow/eco_revb.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/rvt.tcl $(CORNER_TCL) $(SDC_FILES)
 	@mkdir -p $(REVB_LAYOUT)/logs

@@ -241,11 +241,13 @@ report_corner_timing "routed, extracted, after the swaps in place" $timing
 # routed again). It runs only with ECO_ROUTE=1. Beside kept wiring it
 # stopped on run a3's routed database with DRT-1231 (no access point) on two
 # scan-enable pins in every attempt of run a5, and run a7's first iteration
-# took 30.5 min and left 7,034 markers (runs/a4_routed_eco.rst); revision
-# A's chain therefore runs it with ECO_ROUTE_ALL=1 and then once more in
-# place on its extraction (flow.mk, ECO_ROUTE_STAGE). Both faults were
-# traced and mended in eco_route.tcl for revision B (run rb3); revision A's
-# chain was not run again with them.
+# took 30.5 min and left 7,034 markers (runs/a4_routed_eco.rst), so runs
+# a9 and r1 routed every net again (ECO_ROUTE_ALL=1). Both faults were
+# traced and mended in eco_route.tcl (run rb3); revision A's chain routes
+# incrementally after run r2 (its first pass on run r2's database: 0
+# markers in 27 min, SIGNOFF PASS), falling back to every net where that
+# does not end clean, and then runs once more in place on its extraction
+# (flow.mk, ECO_ROUTE_STAGE).
 set route_repair [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 if {![eco_needed] || !$route_repair} {
   set channel [open $summary w]

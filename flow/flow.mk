@@ -158,10 +158,12 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(SIGNATURES)/detail_rout
 #
 # ECO_ROUTE_STAGE=1 (revision A): the ECO runs twice. Its first run repairs
 # with new cells (the slew split on extracted wiring, design, setup and hold
-# repair) and routes every net again from its guides (ECO_ROUTE_ALL, as
-# revision B's edit does: run rb2 converged to 0 markers), on eight
-# threads; its result is extracted, and the second run swaps Vt twins in
-# place on that extraction, keeping every wire. ECO_ROUTE_STAGE=0
+# repair) and routes only the changed nets and those beside changed cells
+# again, every other net keeping its wiring (flow/eco_route.tcl, as
+# revision B's edit does since run rb3), on eight threads; where that does
+# not end clean, the stage routes every net again from its guides, as runs
+# a9 and r1 did (ECO_ROUTE_ALL=1). Its result is extracted, and the second
+# run swaps Vt twins in place on that extraction, keeping every wire. ECO_ROUTE_STAGE=0
 # (revision B's inner make, eco/eco_layout.mk, whose routing comes from the
 # edit) runs the in-place ECO alone on the routed database.
 ECO_ROUTE_STAGE ?= 1
@@ -171,7 +173,7 @@ $(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb $(SIGNATURES)/route_ex
 
 ifeq ($(ECO_ROUTE_STAGE),1)
 $(FLOW_BUILD)/5_3_1_eco_route.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(SIGNATURES)/eco
-	ECO_ROUTE=1 ECO_ROUTE_ALL=1 ECO_OUTPUT=5_3_1_eco_route \
+	ECO_ROUTE=1 ECO_ROUTE_ALL=0 ECO_OUTPUT=5_3_1_eco_route \
 	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(FLOW_BUILD)/logs/5_3_1_eco_route.log flow/eco.tcl
 

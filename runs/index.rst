@@ -37,6 +37,7 @@ rb2    0cc6887  revision B, sign-off   +22.1     0.0       +6.4 FF    0         
 r1 A   1000986  release, SIGNOFF PASS  +2.0      0.0       +7.0 FF    0         0      17,804     r1_release.rst
 rb3    f834990  revision B, sign-off   +5.5      0.0       +6.3 FF    0         0      17,815     rb3_revb_incremental.rst
 r2 A   f834990  release, stopped       -0.7      -0.001    -3.0 SS    0         102               r2_release_attempt.rst
+r2 Af  ce96825  seeded, SIGNOFF PASS   +23.5     0.0       +5.4 FF    0         0      17,806     r2_release_attempt.rst
 =====  =======  =====================  ========  ========  =========  ========  =====  =========  =========================
 
 The hold figures of runs b1, b2 and a1 are their worst in the func mode, at
@@ -65,7 +66,10 @@ figure is its worst, at FF. Run r2 was a release run of commit f834990 from a cl
 checkout; its figures are those of its extracted routed database before
 the ECO, and its DRC column the markers that its revision A ECO left with
 incremental routing (commit 5594714, reverted); it was stopped without
-a final database. The first routing iteration of run a3's global-route
+a final database. Row ``r2 Af`` is the same revision A ECO run again on
+run r2's routed database with the incremental routing and the rest of the
+chain and sign-off after it, in a build folder seeded from run r2's (not
+a release result). The first routing iteration of run a3's global-route
 database was run again alone to map its markers (design review L8,
 l8_route_markers.rst). Run a4's DRC column counts sign-off's routing markers (it failed
 routing and DRC); runs a5 and a7 stopped in detailed routing. Run a2's figures are the final stage's; its

@@ -115,9 +115,87 @@ in 60 iterations. The stage stopped with
 "102 routing violations remain after the ECO" and make with exit 2 after
 47 min 25 s.
 
-Revision A's chain therefore keeps ``ECO_ROUTE_ALL=1`` (commit 8b15f0a
-reverts 5594714); revision B's edit keeps the incremental routing, which
-converged on run r1's revision A (run rb3).
+Revision A's chain therefore went back to ``ECO_ROUTE_ALL=1`` (commit
+8b15f0a reverts 5594714) until the fallback below was in place; revision
+B's edit kept the incremental routing, which converged on run r1's
+revision A (run rb3).
+
+The fallback (commit ce96825), and the same pass once more
+==========================================================
+
+Commit ce96825 makes the stage route every net again from its guides,
+once, when the routing beside kept wiring ends with markers or still stops
+on pins without access point after three restarts. To check it on this
+case, revision A's first ECO pass ran again on run r2's routed database in
+a session of its own (a clean clone of ce96825, ``flow/eco.tcl`` with the
+recipe's variables, ``ECO_ROUTE_ALL=0``, and the two nets of the earlier
+stops freed from the start by ``ECO_FREE_NETS``, to spare two restarts):
+
+.. code-block:: text
+
+   ECO routing: 1929 nets beside changed cells lose their wiring
+   ECO routing: 80610 nets keep their wiring, 2029 to route
+   ECO routing: router 0 markers in 1610 s
+
+This time the routing beside kept wiring converged: 3,413 / 165 / 76 / 6
+/ 6 / 0 markers over six iterations (8 min 48 s, 11 min 55 s, 47 s, 23 s,
+2 s, 1 min 27 s; router 23 min 26 s after 3 min 5 s of pin access), peak
+38.1 GB. The same nets were freed as in the third attempt above, which
+stayed at 102; that attempt ran in the session of two stopped attempts,
+and why the two differ was not found. So the fallback branch itself was
+not exercised by a run; its freeing of every net (``eco_free_all``) was
+run alone on run r1's final database (82,621 nets freed, none left wired,
+82,621 to route).
+
+The rest of revision A's chain then ran on that database, in the same
+clone with the build folder completed from run r2's (``make -o
+build/greenbrier/5_2_route.odb -o build/greenbrier/5_2_route.spef -o
+build/greenbrier/5_3_1_eco_route.odb signoff_a THREADS=8
+RECORD=--record``, bare environment): extraction, the in-place pass
+(nothing to repair: setup SS +23.5 ps, hold SS +6.7, FF +5.4 ps,
+restart-controlled endpoints +72.2 ps, 0 design violations), final stage,
+GDS, sign-off and own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS greenbrier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Figures of this revision A layout (sign-off's ``report.json``): setup
+func SS +23.5 / TT +156.7 / FF +213.2 ps, shift +976.5 / +1019.4 /
++1042.6 ps; hold SS +6.8 / TT +7.6 / FF +5.4 ps (func and shift); slew
+worst 258.3 / 257.2 / 271.3 ps (0 over 320); power 59.12 mW; IR drop
+1.43%; 85,047 cells placed, utilization 52.4%; wire 525,628 um; 0 routing
+and DRC markers.
+
+The own checks that ``make signoff_a`` then called run make once more for
+each target without the ``-o`` options, and the first of them
+(``scan_shift_bad``) began to build ``5_3_1_eco_route.odb`` again, since
+the seeded folder's content signature of the ECO stage no longer matched
+(routing every net: 12,870 markers at 80% of the first iteration); it was
+stopped before it wrote anything, and the final files kept their times.
+The own checks then ran again alone with ``OWN_CHECK_ARGS`` holding ``-o``
+for every routed and final file (``scripts/own_checks.sh signoff/pending
+build/checks/logs`` with the six checks):
+
+.. code-block:: text
+
+   PASS scan_shift: 9 chains, 17786 flops, 2415 shift cycles, every pattern bit at scan_out
+   PASS reset_check: no unknown output in 265 cycles after 4-cycle resets
+   PASS clock_report SS: clk_core skew 72.8 ps over 17744 sinks, worst clock slew 61.3 ps
+   PASS clock_report TT: clk_core skew 55.3 ps over 17744 sinks, worst clock slew 45.8 ps
+   PASS clock_report FF: clk_core skew 46.0 ps over 17744 sinks, worst clock slew 43.1 ps
+   PASS idle_power: idle 2.513 mW is 13.9% of full load 18.107 mW in standard cells (at most 15%)
+   PASS design_figures: SLVT 4.0%, utilization 52.4%, core 225.8 x 150.4 um (1.501:1), 621 ports on their sides
+   PASS restart_slack: worst 72.2 ps at u_ctx_path.ctx_out[105]_reg over 110 endpoints (at least 50 ps)
+
+Each ``_bad`` target failed as it must (exit 0 after 17 min 46 s).
+``design_figures``: 85,047 standard cells, 3,436 SLVT (4.0%), 1 RVT.
+
+This layout is not a release result: its build folder was seeded from run
+r2's, and no revision B was built on it. It shows revision A's chain
+converging with the incremental routing where a corner needs new cells,
+which the flow now does (``ECO_ROUTE_ALL=0`` in ``flow/flow.mk`` again,
+with the fallback of commit ce96825 behind it).
 
 What follows
 ============
@@ -125,12 +203,14 @@ What follows
 - Release 1.0 stays run r1 (commit 1000986) for revision A, and revision
   B's layout is run rb3's on it. No release run has built both revisions
   at a commit with revision B's incremental routing.
-- A release run can need a second whole routing of revision A (when its
-  extraction keeps design violations that only new cells close, as here),
-  which makes the run about 5.5 h on this host: longer than a session
-  leaves after the work that precedes it.
+- A release run can need a routed ECO of revision A (when its extraction
+  keeps design violations that only new cells close, as here). Routing
+  every net again there makes the run about 5.5 h on this host, longer
+  than a session leaves after the work before it; the incremental routing
+  took 27 min in the second try above, and its fallback would add a
+  whole routing after it.
 - Revision B's incremental routing converged on run r1's revision A; on
   another revision A layout it may stop as revision A's ECO routing did
-  here. The stage then fails and names its markers; it does not fall back
-  to routing every net.
+  here. Since commit ce96825 the stage then routes every net again (the
+  routing of runs rb2 and r1), which no run has exercised.
 - Synthesis does not repeat run to run (above).

@@ -125,12 +125,17 @@ violations after the swaps in place, so revision A's ECO repaired with 18
 new cells and began routing every net again, which with revision B after
 it would not have ended within the session; it was stopped. Revision A's
 ECO with the incremental routing (commit 5594714) stayed at 102 markers
-for 60 iterations, so revision A's chain keeps routing every net (commit
-8b15f0a reverts it). No release run has built both revisions with
-revision B's incremental routing; revision B's incremental routing has
-converged on run r1's revision A only, and on another revision A layout
-it may stop as revision A's did (the stage then fails; it does not fall
-back to routing every net).
+for 60 iterations (commit 8b15f0a reverted it). Since commit ce96825 the
+stage routes every net again from its guides, once, when the routing
+beside kept wiring stops on pins without access point after three
+restarts or ends with markers; no run has taken that branch. The same
+revision A ECO, run again with the two nets of the stopped attempts freed
+from the start, converged beside kept wiring (0 markers, 27 min), and the
+rest of revision A's chain and its sign-off on it printed SIGNOFF PASS
+(setup at SS +23.5 ps; a seeded build, not a release result). Revision
+A's chain routes its ECO incrementally again since then. No release run
+has built both revisions with the incremental routing; revision B's has
+converged on run r1's revision A only.
 
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
@@ -201,8 +206,10 @@ pins. `flow/eco_route.tcl` now takes the rule off the kept nets while the
 router runs (sign-off's routing check, too, holds such nets to the LEF's
 spacing) and frees the nets of pins that the router names without access
 point, then runs it again; the tiled check was removed. Revision A's chain
-still routes every net when its ECO needs new cells: with the new routing
-(run r2) its ECO stayed at 102 markers.
+routes its ECO incrementally too, with a fallback to every net (commit
+ce96825): on run r2's database its first try stayed at 102 markers, a
+second, with the nets of the first try's stops freed from the start,
+converged (0 markers in 27 min) and signed off (runs/r2_release_attempt.rst).
 
 **Revision B.** Its RTL and bench pass `make revb_bench` and `make
 revb_function` (lock, design, bench 16/16, coverage 99.8% of lines and
