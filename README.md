@@ -296,7 +296,7 @@ rb2), so CI stops at placement. Other targets:
 | `make bench` | sign-off lock, design and bench checks only |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, restarting from the last checkpoint whose inputs changed |
 | `make cts`, `make route`, `make final` | clock tree, global and detailed routing, final netlist, DEF and GDS |
-| `make eco` | timing ECO on the routed database, in the chain to the final stage: revision A's runs twice, first with repair by new cells (slew split, design, setup and hold repair) and every net routed again from its guides (`5_3_1_eco_route.odb`), then Vt swaps in place by `swapMaster` on that database's extraction; revision B's runs in place only, its routing coming from the edit |
+| `make eco` | timing ECO on the routed database, in the chain to the final stage: revision A's runs twice, first with repair by new cells (slew split, design, setup and hold repair) and the changed nets routed again beside the kept wiring, or every net from its guides where that does not end clean (`5_3_1_eco_route.odb`), then Vt swaps in place by `swapMaster` on that database's extraction; revision B's runs in place only, its routing coming from the edit |
 | `make revb_layout` | revision B's netlist ECO (with the slew split) and routing of the changed nets and those beside changed cells, every other net keeping its wiring, then extraction, the timing ECO in place, final database and GDS in `build/revb` |
 | `make revb_src`, `make revb_bench`, `make revb_function`, `make revb_synth` | revision B: patched copy in `build/revb`, its bench, coverage and mutants, its netlist |
 | `make handoff` | hand-off views of each revision (doc/handoff_views.rst) |
