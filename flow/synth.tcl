@@ -1,5 +1,5 @@
 # ===========================================================================
-# synth.tcl : Yosys synthesis of greenbrier
+# synth.tcl : Yosys synthesis of greenbrier, from the elaborated RTL
 # ===========================================================================
 yosys -import
 source [file join [file dirname [info script]] config.tcl]
@@ -15,12 +15,13 @@ foreach lib [concat $liberty_files [list $macro_liberty]] {
 }
 
 # ---------------------------------------------------------------------------
-# RTL
+# RTL, as elaborated by flow/synth_read.tcl
 # ---------------------------------------------------------------------------
-set rtl_files [lmap file $::env(RTL_FILES) { file join $root_dir $file }]
-read_slang -D SYNTHESIS --top $design --threads $thread_count \
-  --ignore-assertions {*}$rtl_files
-setattr -unset init
+# Elaboration runs in a process of its own and hands over RTLIL: in one
+# session with the rest, the same RTL gave another netlist each run (run
+# r2's record). The make rule also pins Yosys's own thread pool to one
+# thread (YOSYS_MAX_THREADS=1), whose passes otherwise vary run to run.
+read_rtlil $build_dir/1_0_rtl.il
 hierarchy -check -top $design
 
 # ---------------------------------------------------------------------------
