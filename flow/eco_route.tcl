@@ -48,11 +48,18 @@ set eco_near_max_pins 8
 # Pins ({cell/pin}) that the ECO moved to another net; set by the caller.
 set eco_moved_pins {}
 
+# The placer fills a gap with fill of its neighbours' threshold voltage, so
+# the RVT fill goes in too once the RVT library is loaded: run r3's ECO,
+# with an RVT hold twin beside a gap, stopped on DPL-0050 (no RVT fill).
 proc eco_fill {} {
   set fill_cells {}
-  foreach flavour $::flavours {
+  foreach flavour [concat $::flavours R] {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill_cells ${cell}_ASAP7_75t_${flavour}
+      set name ${cell}_ASAP7_75t_${flavour}
+      if {$flavour eq "R" && [[ord::get_db] findMaster $name] eq "NULL"} {
+        continue
+      }
+      lappend fill_cells $name
     }
   }
   filler_placement $fill_cells

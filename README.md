@@ -120,7 +120,7 @@ revision A was not built again at that commit.
 signoff` of commit f834990 (runs/r2_release_attempt.rst) gave another
 revision A layout than run r1's, since synthesis does not repeat run to
 run (six more runs of `flow/synth.tcl` gave six different netlists, same
-cell count; cause not found). Its extracted routed database kept 2 design
+cell count; cause then not found, see below). Its extracted routed database kept 2 design
 violations after the swaps in place, so revision A's ECO repaired with 18
 new cells and began routing every net again, which with revision B after
 it would not have ended within the session; it was stopped. Revision A's
@@ -136,6 +136,20 @@ rest of revision A's chain and its sign-off on it printed SIGNOFF PASS
 A's chain routes its ECO incrementally again since then. No release run
 has built both revisions with the incremental routing; revision B's has
 converged on run r1's revision A only.
+
+**Synthesis repeats (commit c73963e).** Two causes were found: the
+passes that Yosys runs on its own thread pool, and the one session of
+elaboration and synthesis together (with `read_slang` and Yosys both on
+one thread, three such runs still differed). Elaboration now writes RTLIL
+in a process of its own (`flow/synth_read.tcl`), and `flow/synth.tcl`
+reads it with `YOSYS_MAX_THREADS=1`: three runs of the synthesis target
+side by side gave byte-equal netlists, and two clean clones at paths as
+long as the release run's, in a bare environment, gave that run's netlist
+byte for byte. A clone at a path one character longer gave another one
+(same input RTLIL and log; the names and aliases differ from the
+generic synthesis on), so the netlist still depends on the length of the
+checkout's path; which pass orders by memory layout was not found
+(runs/r3_release.rst).
 
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
