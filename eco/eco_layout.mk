@@ -30,10 +30,11 @@ ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(REVB_LAYOUT)))
 # flow/eco_route.tcl, which routes every net again if the routing beside
 # kept wiring does not end clean.
 $(REVB_LAYOUT)/5_2_route.odb: $(REVB_START_DB) $(REVB_START_DB:.odb=.spef) $(BUILD_REVB)/1_synth.v \
-                              flow/eco_revb.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/rvt.tcl $(CORNER_TCL) $(SDC_FILES)
+                              flow/eco_revb.tcl flow/eco_route.tcl flow/eco_sessions.sh flow/eco_slew.tcl flow/rvt.tcl $(CORNER_TCL) $(SDC_FILES)
 	@mkdir -p $(REVB_LAYOUT)/logs
 	FLOW_BUILD=$(REVB_LAYOUT) START_DB=$(REVB_START_DB) SYNTH_NETLIST=$(BUILD_REVB)/1_synth.v ECO_ROUTE_ALL=0 \
-	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	  -log $(REVB_LAYOUT)/logs/5_2_eco_revb.log flow/eco_revb.tcl
+	  FLOW_THREADS=$(ROUTE_THREADS) \
+	  flow/eco_sessions.sh $(REVB_LAYOUT)/5_2_eco_revb.restart $(REVB_LAYOUT)/logs/5_2_eco_revb.log flow/eco_revb.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 endif

@@ -340,6 +340,22 @@ proc eco_nets_to_route {} {
   return $to_route
 }
 
+# Under flow/eco_sessions.sh (ECO_RESTART_FILE set), a routing that must
+# start again asks for a new session instead: it writes its request
+# ("all", or "free" and the nets to free) and stops the stage. The router
+# called again in the same session kept 374 markers in run r3, even with
+# every net routed again. Without ECO_RESTART_FILE it returns, and the
+# caller goes on in the same session.
+proc eco_ask_session {request reason} {
+  if {![info exists ::env(ECO_RESTART_FILE)] || $::env(ECO_RESTART_FILE) eq ""} {
+    return
+  }
+  set channel [open $::env(ECO_RESTART_FILE) w]
+  puts $channel $request
+  close $channel
+  error "ECO routing: $reason; the stage starts again in a new session ($request)"
+}
+
 # Routes the nets without wiring. changed: the cells that the ECO added,
 # moved or resized. Returns a dict of figures. The stage stops with an
 # error where markers remain (the caller writes its database aside).
@@ -353,8 +369,8 @@ proc eco_route {violation_file antenna_file changed} {
   # without access point (DRT-1231) in an earlier attempt, though their
   # wiring was kept. The kit's notes on ECOs after detailed routing give
   # this remedy: free those nets too and route again.
-  if {[info exists ::env(ECO_FREE_NETS)]} {
-    foreach name $::env(ECO_FREE_NETS) {
+  if {[info exists ::env(ECO_FREE_NETS)] && [string trim $::env(ECO_FREE_NETS)] ne ""} {
+    foreach name [regexp -all -inline {\S+} $::env(ECO_FREE_NETS)] {
       set net [eco_find_net $name]
       if {$net eq "NULL"} {
         error "ECO_FREE_NETS: no net $name"
@@ -426,6 +442,8 @@ proc eco_route {violation_file antenna_file changed} {
       if {$attempt <= 3} {
         set freed [eco_free_pin_nets $pins]
         if {[llength $freed]} {
+          eco_ask_session "free [join $freed]" \
+            "attempt $attempt stopped on [llength $pins] pins without access point ([join $pins])"
           incr near [llength $freed]
           set to_route [concat $to_route $freed]
           puts "ECO routing: attempt $attempt stopped on [llength $pins] pins without access point ([join $pins]); their nets lose their wiring: [join $freed]"
@@ -437,6 +455,7 @@ proc eco_route {violation_file antenna_file changed} {
       }
       set reason "attempt $attempt stopped on [llength $pins] pins without access point ([join $pins])"
     }
+    eco_ask_session all $reason
     puts "ECO routing: $reason; every net is routed again from its guides"
     incr near [eco_free_all]
     set to_route [eco_nets_to_route]

@@ -124,7 +124,7 @@ $(SIGNATURES)/detail_route: flow/detail_route.tcl $(FLOW_TCL) FORCE
 	$(signature)
 $(SIGNATURES)/route_extract: flow/route_extract.tcl flow/extract.tcl $(CORNER_TCL) FORCE
 	$(signature)
-$(SIGNATURES)/eco: $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/extract.tcl flow/rvt.tcl $(CORNER_TCL) FORCE
+$(SIGNATURES)/eco: $(SDC_FILES) flow/eco.tcl flow/eco_route.tcl flow/eco_sessions.sh flow/eco_slew.tcl flow/extract.tcl flow/rvt.tcl $(CORNER_TCL) FORCE
 	$(signature)
 $(SIGNATURES)/final: $(SDC_FILES) flow/final.tcl flow/extract.tcl flow/rvt.tcl $(CORNER_TCL) FORCE
 	$(signature)
@@ -174,9 +174,9 @@ $(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb $(SIGNATURES)/route_ex
 
 ifeq ($(ECO_ROUTE_STAGE),1)
 $(FLOW_BUILD)/5_3_1_eco_route.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(SIGNATURES)/eco
-	ECO_ROUTE=1 ECO_ROUTE_ALL=0 ECO_OUTPUT=5_3_1_eco_route \
-	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	  -log $(FLOW_BUILD)/logs/5_3_1_eco_route.log flow/eco.tcl
+	ECO_ROUTE=1 ECO_ROUTE_ALL=0 ECO_OUTPUT=5_3_1_eco_route FLOW_THREADS=$(ROUTE_THREADS) \
+	  flow/eco_sessions.sh $(FLOW_BUILD)/5_3_1_eco_route.restart $(FLOW_BUILD)/logs/5_3_1_eco_route.log flow/eco.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 $(FLOW_BUILD)/5_3_1_eco_route.spef: $(FLOW_BUILD)/5_3_1_eco_route.odb $(SIGNATURES)/route_extract
 	EXTRACT_INPUT=5_3_1_eco_route $(RUN_OPENROAD) -log $(FLOW_BUILD)/logs/5_3_1_eco_route_extract.log flow/route_extract.tcl
