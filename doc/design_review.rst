@@ -118,7 +118,8 @@ names the run that answers it and its state. The records are
 runs/a2_closure.rst, runs/a3_closure.rst, runs/a4_routed_eco.rst,
 runs/a8_rvt_hold.rst, runs/a9_eco_route.rst, runs/rb1_revb_route.rst,
 runs/rb2_revb_layout.rst, runs/r1_release.rst, runs/rb3_revb_incremental.rst,
-runs/r2_release_attempt.rst, runs/l6_two_skew_figures.rst
+runs/r2_release_attempt.rst, runs/r3_release_attempt.rst,
+runs/l6_two_skew_figures.rst
 and runs/l8_route_markers.rst.
 
 ====  ==============================================  ==============================================================  ========
@@ -160,9 +161,15 @@ L3    The post-route ECO lost the routed wiring       Routed repair (eco_route.t
                                                       iterations; once more with those nets freed first, 0
                                                       markers in 27 min and SIGNOFF PASS (seeded build). Both
                                                       chains now route incrementally and fall back to every
-                                                      net where that does not end clean. Open: the fallback
-                                                      is not exercised by a run, and no release run has
-                                                      built both revisions this way
+                                                      net where that does not end clean. Release run r3:
+                                                      three stops on pins without access point, then 374
+                                                      markers, and the fallback in the same session ended
+                                                      at the same 374; the stage in a new session with the
+                                                      stops' nets freed from the start: 0 markers in 18 min.
+                                                      Every restart now runs in a new session
+                                                      (eco_sessions.sh). Open: no run of the flow has taken
+                                                      that path, and no release run has built both
+                                                      revisions this way
 L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     fixed
                                                       in-place SLVT swap of the driver of each pin over the limit
                                                       (run a6); 30 scan-enable pins at FF (run a8) need new

@@ -107,11 +107,17 @@ runs and put back after it; and pins without access point (DRT-1231) free
 their nets and the router runs again. Runs rb1, rb2 and release run r1
 routed every net again from its guides (``ECO_ROUTE_ALL=1``), since
 routing beside kept wiring had not converged (runs a5, a7 and rb1); those
-runs' M1 markers were the clock rule's. If the routing beside kept wiring still
-stops on pins without access point after three restarts, or ends with
-markers, the stage frees every net and routes them all again from their
-guides, once (commit ce96825, after run r2's revision A ECO stayed at 102
-markers beside kept wiring).
+runs' M1 markers were the clock rule's. If the routing beside kept wiring
+ends with markers, the stage frees every net and routes them all again
+from their guides, once (commit ce96825, after run r2's revision A ECO
+stayed at 102 markers beside kept wiring). Since commit bd4b873 each
+restart runs in a new session (``flow/eco_sessions.sh``): a stop on pins
+without access point ends the session, and the next one frees those nets
+from its start; markers at the end give a session that routes every net.
+In run r3 the router, called again in the same session after three such
+stops, ended at 374 markers, and at the same 374 with every net routed
+again; the same stage in a new session with the three stops' nets freed
+from the start routed clean (``runs/r3_release_attempt.rst``).
 
 The edit stage writes the revision's routed database (``5_2_route.odb`` in
 ``build/revb``); extraction, the timing ECO in place (``flow/eco.tcl``:

@@ -38,6 +38,8 @@ r1 A   1000986  release, SIGNOFF PASS  +2.0      0.0       +7.0 FF    0         
 rb3    f834990  revision B, sign-off   +5.5      0.0       +6.3 FF    0         0      17,815     rb3_revb_incremental.rst
 r2 A   f834990  release, stopped       -0.7      -0.001    -3.0 SS    0         102               r2_release_attempt.rst
 r2 Af  ce96825  seeded, SIGNOFF PASS   +23.5     0.0       +5.4 FF    0         0      17,806     r2_release_attempt.rst
+r3 A   c533e11  release, ECO failed    -2.2      -0.002    -5.8 FF    0         374               r3_release_attempt.rst
+r3 As  c533e11  seeded, SIGNOFF PASS   +5.1      0.0       +8.7 FF    0         0      17,936     r3_release_attempt.rst
 =====  =======  =====================  ========  ========  =========  ========  =====  =========  =========================
 
 The hold figures of runs b1, b2 and a1 are their worst in the func mode, at
@@ -66,7 +68,15 @@ figure is its worst, at FF. Run r2 was a release run of commit f834990 from a cl
 checkout; its figures are those of its extracted routed database before
 the ECO, and its DRC column the markers that its revision A ECO left with
 incremental routing (commit 5594714, reverted); it was stopped without
-a final database. Row ``r2 Af`` is the same revision A ECO run again on
+a final database. Run r3 was a release run from a clean checkout of
+commit c73963e, resumed at c533e11 after revision A's ECO stopped on its
+fill; its figures are those of its extracted routed database before the
+ECO, and its DRC column the markers that the ECO's routing left, beside
+kept wiring and then with every net routed again; it has no final
+database. Row ``r3 As`` is the rest of revision A's chain and its sign-off
+on the same stage run again in a session of its own, with the nets of the
+stops freed from the start, in a build folder seeded from run r3's (not a
+release result). Row ``r2 Af`` is the same revision A ECO run again on
 run r2's routed database with the incremental routing and the rest of the
 chain and sign-off after it, in a build folder seeded from run r2's (not
 a release result). The first routing iteration of run a3's global-route

@@ -128,7 +128,8 @@ ECO with the incremental routing (commit 5594714) stayed at 102 markers
 for 60 iterations (commit 8b15f0a reverted it). Since commit ce96825 the
 stage routes every net again from its guides, once, when the routing
 beside kept wiring stops on pins without access point after three
-restarts or ends with markers; no run has taken that branch. The same
+restarts or ends with markers; run r3 was the first to take that branch
+(below). The same
 revision A ECO, run again with the two nets of the stopped attempts freed
 from the start, converged beside kept wiring (0 markers, 27 min), and the
 rest of revision A's chain and its sign-off on it printed SIGNOFF PASS
@@ -136,6 +137,24 @@ rest of revision A's chain and its sign-off on it printed SIGNOFF PASS
 A's chain routes its ECO incrementally again since then. No release run
 has built both revisions with the incremental routing; revision B's has
 converged on run r1's revision A only.
+
+**Release run r3, stopped in revision A's ECO.** A clean-checkout `make
+signoff` of commit c73963e (runs/r3_release_attempt.rst) routed revision
+A clean (0 markers, 1 h 7 min) from a netlist that closes less well than
+run r1's (setup at SS -2.2 ps extracted, 16 design violations), so its
+ECO repaired with 21 new or resized cells. The ECO first stopped on its
+fill (no RVT fill beside the RVT hold twin; fixed in commit c533e11, and
+the run resumed from that stage). Its routing beside kept wiring then
+stopped three times on pins without access point, ended at 374 markers,
+and the fallback, taken for the first time, routed every net again in the
+same session and ended at the same 374 markers, so the stage failed and
+revision B was not reached. The same stage in a new session, with the
+three stops' nets freed from the start, routed clean in 18 min, and the
+rest of revision A's chain on it printed SIGNOFF PASS (setup at SS +5.1
+ps, hold at FF +8.7 ps, restart endpoints +54.6 ps, every own check
+passing; a seeded build, not a release result). Since
+commit bd4b873 every restart of the ECO's routing runs in a new session
+(`flow/eco_sessions.sh`); no run of the flow has taken it yet.
 
 **Synthesis repeats (commit c73963e).** Two causes were found: the
 passes that Yosys runs on its own thread pool, and the one session of
@@ -149,7 +168,7 @@ byte for byte. A clone at a path one character longer gave another one
 (same input RTLIL and log; the names and aliases differ from the
 generic synthesis on), so the netlist still depends on the length of the
 checkout's path; which pass orders by memory layout was not found
-(runs/r3_release.rst).
+(runs/r3_release_attempt.rst).
 
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
@@ -310,8 +329,8 @@ rb2), so CI stops at placement. Other targets:
 | `make bench` | sign-off lock, design and bench checks only |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, restarting from the last checkpoint whose inputs changed |
 | `make cts`, `make route`, `make final` | clock tree, global and detailed routing, final netlist, DEF and GDS |
-| `make eco` | timing ECO on the routed database, in the chain to the final stage: revision A's runs twice, first with repair by new cells (slew split, design, setup and hold repair) and the changed nets routed again beside the kept wiring, or every net from its guides where that does not end clean (`5_3_1_eco_route.odb`), then Vt swaps in place by `swapMaster` on that database's extraction; revision B's runs in place only, its routing coming from the edit |
-| `make revb_layout` | revision B's netlist ECO (with the slew split) and routing of the changed nets and those beside changed cells, every other net keeping its wiring, then extraction, the timing ECO in place, final database and GDS in `build/revb` |
+| `make eco` | timing ECO on the routed database, in the chain to the final stage: revision A's runs twice, first with repair by new cells (slew split, design, setup and hold repair) and the changed nets routed again beside the kept wiring, or every net from its guides where that does not end clean, each restart in a new session by `flow/eco_sessions.sh` (`5_3_1_eco_route.odb`), then Vt swaps in place by `swapMaster` on that database's extraction; revision B's runs in place only, its routing coming from the edit |
+| `make revb_layout` | revision B's netlist ECO (with the slew split) and routing of the changed nets and those beside changed cells, every other net keeping its wiring (restarts in new sessions, as for revision A), then extraction, the timing ECO in place, final database and GDS in `build/revb` |
 | `make revb_src`, `make revb_bench`, `make revb_function`, `make revb_synth` | revision B: patched copy in `build/revb`, its bench, coverage and mutants, its netlist |
 | `make handoff` | hand-off views of each revision (doc/handoff_views.rst) |
 | `make power_sources` | the supply feed points of `signoff/greenbrier.toml`, from the floorplan |
