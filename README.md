@@ -306,8 +306,10 @@ It runs the sign-off tool's lock, design, bench, coverage (90% of lines and
 branches) and mutant checks, then revision B's lock, design and bench
 checks; beside them the flow through placement, then `signoff run --early`
 on the placed database, the floorplan check and its damaged-copy check
-together. `.ci/run` on a clean clone of commit a0ce09a took 6 min 32 s
-on the host of run r1 (exit 0, beside release run r2's 8-thread routing);
+together. `.ci/run` on a clean clone of commit dc2aeba took 9 min 44 s
+on the host of run r1 (exit 0, machine otherwise idle; synthesis now runs
+Yosys on one thread); at a0ce09a it took 6 min 32 s (beside release run
+r2's 8-thread routing);
 on the earlier host it took 17 min 26 s at 69d3f30. The whole sign-off is
 
     make signoff
