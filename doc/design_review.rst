@@ -118,7 +118,7 @@ names the run that answers it and its state. The records are
 runs/a2_closure.rst, runs/a3_closure.rst, runs/a4_routed_eco.rst,
 runs/a8_rvt_hold.rst, runs/a9_eco_route.rst, runs/rb1_revb_route.rst,
 runs/rb2_revb_layout.rst, runs/r1_release.rst, runs/rb3_revb_incremental.rst,
-runs/r2_release_attempt.rst, runs/r3_release_attempt.rst,
+runs/r2_release_attempt.rst, runs/r3_release_attempt.rst, runs/r4_release.rst,
 runs/l6_two_skew_figures.rst
 and runs/l8_route_markers.rst.
 
@@ -167,9 +167,17 @@ L3    The post-route ECO lost the routed wiring       Routed repair (eco_route.t
                                                       at the same 374; the stage in a new session with the
                                                       stops' nets freed from the start: 0 markers in 18 min.
                                                       Every restart now runs in a new session
-                                                      (eco_sessions.sh). Open: no run of the flow has taken
-                                                      that path, and no release run has built both
-                                                      revisions this way
+                                                      (eco_sessions.sh). Release run r4: revision A's ECO
+                                                      stopped on a pin without access point in each of
+                                                      three sessions, and the fourth, with those three
+                                                      nets freed from its start, routed 2,550 nets beside
+                                                      80,799 kept ones to 0 markers; SIGNOFF PASS.
+                                                      Revision B's edit stopped once on a scan-enable
+                                                      pin and routed 1,273 nets beside 82,144 kept ones
+                                                      in its second session (0 markers). Both revisions
+                                                      of a release run now keep the wiring of every
+                                                      unchanged net. Open: three new sessions for three
+                                                      pins, found one a session (1 h 30 min)
 L4    58 pins over the Liberty slew at SS             repair_design with 15% margin after global route; the ECO's     fixed
                                                       in-place SLVT swap of the driver of each pin over the limit
                                                       (run a6); 30 scan-enable pins at FF (run a8) need new

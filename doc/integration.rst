@@ -18,17 +18,20 @@ bus.
 The block is one flat ASAP7 layout with a single supply. Measured figures in
 this datasheet come from run a1, the first full pass to GDS, built with the
 flow of commit 916acf7 and recorded in runs/a1_first_pass.rst, unless a
-table names run a3, run a8, run a9, run r1 or run rb3. Run r1, the release
-run (``make signoff`` on a clean checkout of commit 1000986,
-runs/r1_release.rst), made the current layout of revision A, which took
-two Vt swaps in place after routing and no new cell; run rb3 (commit
-f834990, runs/rb3_revb_incremental.rst) made revision B's on it, routing
-only the changed nets again. Run a9, its
-layout before, was run a3's routed database through the timing ECO with 19
+table names run a3, run a8, run a9, run r1, run rb3 or run r4. Run r4, the
+release run of release 1.1 (``make signoff`` on a clean checkout of commit
+f8c3c63, runs/r4_release.rst), made the current layouts of both
+revisions: revision A's ECO added or resized 21 cells after routing and
+routed 2,550 nets beside the kept wiring, and revision B's edit on it
+routed 1,273 nets. Run r1, the release run of release 1.0 (commit
+1000986, runs/r1_release.rst), made the layout of revision A before it,
+which took two Vt swaps in place after routing and no new cell; run rb3
+(commit f834990, runs/rb3_revb_incremental.rst) made revision B's on
+that. Run a9, the layout before run r1, was run a3's routed database through the timing ECO with 19
 slew buffers and one resized cell and every net routed again
 (runs/a3_closure.rst, runs/a9_eco_route.rst); run a8 was the same database
 with its swaps in place only (runs/a8_rvt_hold.rst). Floorplan, ports,
-pins and grid are the same in all five runs. Each table says where its
+pins and grid are the same in all six runs. Each table says where its
 figures were read. The main facts are given in the table below.
 
 =========================  ======================================================
@@ -38,14 +41,14 @@ Die                        230.094 x 154.710 um (35,598 um2), origin at the
                            south-west corner
 Core                       225.774 x 150.390 um, 2.16 um inside the die edge
                            on every side
-Contents (run r1)          85,029 standard cells, 5,282 taps and 14
+Contents (run r4)          85,823 standard cells, 5,282 taps and 14
                            ``fakeregfile_128x64`` macros
 Clocks                     ``clk_core`` and ``clk_tod``, asynchronous (section 3)
 Supply                     one domain, ``VDD`` and ``VSS``, pins on M9
 Corners                    SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 Layers used                M1 to M9 (section 7)
 Revision                   A, RTL frozen at commit fb9f4eb (section 9)
-Sign-off                   revision A: SIGNOFF PASS (run r1); revision B:
+Sign-off                   revision A: SIGNOFF PASS (run r4); revision B:
                            not signed off, one tool item open (section 10)
 =========================  ======================================================
 
@@ -393,20 +396,19 @@ stand at x = 6.210 to 227.610 um and the ``VSS`` straps at x = 3.510 to
 The specification assumes that each macro draws 1.5 mW beyond its Liberty
 power, and the grid was sized for the two together. The table below gives
 the power and static IR drop of run a1 and of revision A in the release
-run r1 (sign-off power and IR checks, on the bench's workload test at TT,
-with both clocks at their functional periods). The clock network and
-leakage shares of run r1 were not read.
+run r4 (sign-off power and IR checks, on the bench's workload test at TT,
+with both clocks at their functional periods).
 
 ===================================  ======================================  ==============================
-Figure                               Run a1                                  Run r1, revision A
+Figure                               Run a1                                  Run r4, revision A
 ===================================  ======================================  ==============================
-Total power on the workload          59.0 mW                                 59.1 mW
+Total power on the workload          59.0 mW                                 59.4 mW
 Macros (Liberty and assumed power)   41.0 mW                                 41.0 mW
-Clock network                        6.0 mW
-Leakage                              2.0 mW
-Static IR drop, ``VSS``              1.42% (9.95 mV), limit 3%               1.43% (10.0 mV)
-Static IR drop, ``VDD``              1.38% (9.64 mV)                         1.39% (9.75 mV)
-Idle power, standard cells           2.209 mW, 14.6% of 15.130 mW            2.512 mW, 13.9% of 18.104 mW
+Clock network                        6.0 mW                                  6.0 mW
+Leakage                              2.0 mW                                  2.0 mW
+Static IR drop, ``VSS``              1.42% (9.95 mV), limit 3%               1.45% (10.1 mV)
+Static IR drop, ``VDD``              1.38% (9.64 mV)                         1.37% (9.61 mV)
+Idle power, standard cells           2.209 mW, 14.6% of 15.130 mW            2.555 mW, 13.9% of 18.354 mW
                                      at full load (``make idle_power``),
                                      limit 15%
 ===================================  ======================================  ==============================
@@ -416,7 +418,7 @@ the assumed power, so the total power and the IR drop are estimates.
 The activity came from a simulation without cell delays, so glitch power is
 left out. Run a1's idle-power figure came from an extraction in the
 check's own session; since the fix of design review finding L6 the check
-reads the final stage's SPEF, which sign-off reads too (run r1's figure).
+reads the final stage's SPEF, which sign-off reads too (run r4's figure).
 
 7. Keep-outs and layers
 =======================
@@ -503,14 +505,15 @@ models and the checks made on them are given in doc/handoff_views.rst.
 9. Revisions
 ============
 
-Revision A is frozen and built (run r1). Revision B is the functional ECO,
+Revision A is frozen and built (run r4). Revision B is the functional ECO,
 which defines bits 31:24 of the control register as a dropout threshold
-(interface specification, section 12). Its layout is that of run rb3
-(commit f834990, on run r1's revision A): the edit on revision A's final
-database with only the changed nets and those beside changed cells routed
-again, every other net keeping its wiring, then the timing ECO in place
-(runs/rb3_revb_incremental.rst). Release run r1's revision B routed every
-net again (runs/r1_release.rst). The
+(interface specification, section 12). Its layout is that of release run
+r4 (commit f8c3c63, on run r4's revision A): the edit on revision A's
+final database with only the changed nets and those beside changed cells
+routed again (1,273 nets; 82,144 keep their wiring), then the timing ECO
+in place (runs/r4_release.rst). Run rb3 made it the same way on run r1's
+revision A; release run r1's revision B routed every net again
+(runs/r1_release.rst). The
 table below gives how the two differ.
 
 =============================  ====================================  ========================================
@@ -529,12 +532,12 @@ Layout change                                                        at most 300
 
 Both revisions have the same footprint, pins and port budgets, so the chip
 floorplan and constraints serve either: revision B's LEF abstract (``make
-handoff_b``, run rb3) equals revision A's (run r1) but for the header lines
+handoff_b``, run r4) equals revision A's (run r4) but for the header lines
 that name its source, and sign-off's ``[frozen]`` check found ports, pins,
 pin order and outline unchanged. The hand-off SDCs of the two differ only in
 the flip-flop clock pin to which the port budgets are referred, the
 register nearest the mean clock arrival, which differs between the two
-revisions' extractions (compared line by line on run rb3's and run r1's
+revisions' extractions (compared line by line on run r4's
 views, with the reference pins and header lines taken out). An
 integrator selects a
 revision by taking its own set of GDS, netlists, SPEF, Liberty and scan chain
@@ -544,10 +547,10 @@ other than 0 to bits 31:24 of the control register. Revision A returns 0 there
 in its configuration response, and revision B returns the value written.
 
 Revision B needs 50 ps of setup slack at SS on the restart-controlled loop
-endpoints of revision A. Run r1 leaves a worst slack of +73.4 ps over the
-110 such endpoints (``make restart_slack``; run a9: +73.1 ps; run a1: -0.3
-ps), and revision B keeps +67.6 ps with its restart term in place
-(``make restart_slack`` on run rb3; run r1's revision B: +71.5 ps).
+endpoints of revision A. Run r4 leaves a worst slack of +54.6 ps over the
+110 such endpoints (``make restart_slack``; run r1: +73.4 ps; run a1: -0.3
+ps), and revision B keeps +55.8 ps with its restart term in place
+(``make restart_slack`` on run r4; run rb3: +67.6 ps).
 
 10. Estimates and open items
 ============================
@@ -595,19 +598,17 @@ Clock skew                           Read from the final stage's SPEF. An
 10.2 Open items
 ---------------
 
-The release run r1 (runs/r1_release.rst) passes every check of revision A
-(SIGNOFF PASS); no row for revision A is left in signoff/pending. Its
-scan-enable pins, over the slew limit at FF in runs a3 and a8, are closed
-before routing since the repair after global route runs with the scan
-ports freed (worst slew 313.9 ps at FF).
+The release run r4 (runs/r4_release.rst) passes every check of revision A
+(SIGNOFF PASS), as run r1 did; no row for revision A is left in
+signoff/pending. Its setup margin at SS is +5.1 ps, on the outputs from
+the core reset synchronizer to ``rpt_tdata``.
 
-Revision B (run rb3, as run r1 before it) is not signed off: its sign-off
-leaves only the equivalence check open, which leaves four registers of the
-tag hash undecided within its fixed SAT budget (a ``tool:`` row in
-signoff/pending; the own check ``make equiv_points`` proves them equal).
-Its layout change routes only the changed nets and those beside changed
-cells again (3,429 nets rerouted by sign-off's count; run r1, which routed
-every net again: 38,836).
+Revision B (run r4, as runs r1 and rb3 before it) is not signed off: its
+sign-off leaves only the equivalence check open, which leaves eleven
+registers of the tag hash undecided within its fixed SAT budget on this
+netlist (four on run r1's; a ``tool:`` row in signoff/pending; the own
+check ``make equiv_points`` proves them equal). Its layout change routes
+only the changed nets and those beside changed cells again (1,273 nets).
 
 Run a1's setup miss at SS, its hold misses at FF, its shift-mode hold misses
 on the raw resets and all but one of its 58 slew pins at SS are closed in

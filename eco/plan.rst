@@ -117,7 +117,12 @@ from its start; markers at the end give a session that routes every net.
 In run r3 the router, called again in the same session after three such
 stops, ended at 374 markers, and at the same 374 with every net routed
 again; the same stage in a new session with the three stops' nets freed
-from the start routed clean (``runs/r3_release_attempt.rst``).
+from the start routed clean (``runs/r3_release_attempt.rst``). Release run
+r4 was the first to route through ``flow/eco_sessions.sh``: revision A's
+ECO stopped on a pin without access point in three sessions and routed
+clean in the fourth; revision B's edit stopped on one scan-enable pin in
+its first session and routed clean in the second (1,273 nets routed,
+82,144 kept; ``runs/r4_release.rst``).
 
 The edit stage writes the revision's routed database (``5_2_route.odb`` in
 ``build/revb``); extraction, the timing ECO in place (``flow/eco.tcl``:

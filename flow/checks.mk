@@ -141,15 +141,21 @@ restart_slack_bad: $(FINAL_DB)
 # ---------------------------------------------------------------------------
 # Next-state equivalence of registers that sign-off's equiv leaves undecided
 # ---------------------------------------------------------------------------
-# Revision B: sign-off's equiv check leaves these four registers' next
-# states undecided (its SAT budget of 50,000 conflicts a point; the row in
-# signoff/pending), so this check proves them on its own: the final
+# Revision B: sign-off's equiv check leaves these eleven registers' next
+# states undecided on the netlist of release run r4 (its SAT budget of
+# 50,000 conflicts a point; the row in signoff/pending; runs r1 and rb3 left
+# four others: [2], [3], [5] and [31]), so this check proves them on its
+# own: the final
 # netlist's cones against the resynthesized patched RTL's, every flop cut,
 # by ABC's cec with a budget of 5,000,000 conflicts (scripts/equiv_points.sh).
 EQUIV_GOLD      ?= $(BUILD)/revb/1_synth.v
 EQUIV_GATE      ?= $(BUILD)/revb/6_final.v
-EQUIV_REGISTERS ?= u_lookup.p2_signature[2]_reg u_lookup.p2_signature[31]_reg \
-                   u_lookup.p2_signature[3]_reg u_lookup.p2_signature[5]_reg
+EQUIV_REGISTERS ?= u_lookup.p2_signature[0]_reg u_lookup.p2_signature[10]_reg \
+                   u_lookup.p2_signature[17]_reg u_lookup.p2_signature[19]_reg \
+                   u_lookup.p2_signature[21]_reg u_lookup.p2_signature[25]_reg \
+                   u_lookup.p2_signature[27]_reg u_lookup.p2_signature[2]_reg \
+                   u_lookup.p2_signature[30]_reg u_lookup.p2_signature[4]_reg \
+                   u_lookup.p2_signature[5]_reg
 
 equiv_points:
 	scripts/equiv_points.sh $(EQUIV_GOLD) $(EQUIV_GATE) $(CHECKS_BUILD)/equiv_points $(EQUIV_REGISTERS)

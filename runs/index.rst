@@ -40,13 +40,22 @@ r2 A   f834990  release, stopped       -0.7      -0.001    -3.0 SS    0         
 r2 Af  ce96825  seeded, SIGNOFF PASS   +23.5     0.0       +5.4 FF    0         0      17,806     r2_release_attempt.rst
 r3 A   c533e11  release, ECO failed    -2.2      -0.002    -5.8 FF    0         374               r3_release_attempt.rst
 r3 As  c533e11  seeded, SIGNOFF PASS   +5.1      0.0       +8.7 FF    0         0      17,936     r3_release_attempt.rst
+r4 A   f8c3c63  release, SIGNOFF PASS  +5.1      0.0       +8.7 FF    0         0      17,936     r4_release.rst
+r4 B   f8c3c63  release, sign-off       +5.0      0.0       +6.6 FF    0         0      17,945     r4_release.rst
 =====  =======  =====================  ========  ========  =========  ========  =====  =========  =========================
 
 The hold figures of runs b1, b2 and a1 are their worst in the func mode, at
 FF, and those of runs a2, a3, a6, a8 and a9 at SS; run r1's is its worst,
-at FF. Run r1 is the release run: ``make signoff`` on a clean clone of
-commit 1000986 builds both revisions and signs them off; its row ``r1 A``
-is revision A's layout now, in place of run a9: with the scan ports freed
+at FF. Run r4 is the release run of release 1.1: ``make signoff`` on a
+clean clone of commit f8c3c63 built both revisions, each post-route
+change routed beside the kept wiring and each restart of that routing in
+a new session; its rows ``r4 A`` and ``r4 B`` are the two revisions'
+layouts now, and their hold figures are their worst, at FF. Run r4
+repeated run r3 byte for byte up to the routed database, and its revision
+A ECO database is that of row ``r3 As``. Run r1 was the release run of
+release 1.0: ``make signoff`` on a clean clone of
+commit 1000986 built both revisions and signed them off; its row ``r1 A``
+was revision A's layout until run r4, in place of run a9: with the scan ports freed
 while the repair after global route runs, the ECO swapped two cells in
 place and routed nothing. Run a9, run a3's
 routed database through the timing ECO with new cells (19 slew buffers,
@@ -59,7 +68,7 @@ stopped in detailed routing. Run rb2 is revision B's layout: the same edit
 with every net, clock nets too, routed again, then the timing ECO in place;
 its sign-off failed only equivalence (four registers undecided by the
 check, a ``tool:`` row in signoff/pending), and its hold figure is its
-worst, at FF. Run rb3 is revision B's layout now, in place of run
+worst, at FF. Run rb3 was revision B's layout until run r4, in place of run
 r1's revision B: the same edit on run r1's revision A with only the
 changed nets and those beside changed cells routed again (3,492 of 82,704
 nets, every other wire kept), then the timing ECO in place; its sign-off

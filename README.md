@@ -13,9 +13,9 @@ implemented flat on ASAP7 with the team's own Yosys and OpenROAD Tcl flow.
 lookup green, arrival conversion yellow, profile table purple, time of day
 cyan, macros black. Grey cells lost their unit's name in flat synthesis.*
 
-![Final layout of greenbrier, run r1](runs/final.png)
+![Final layout of greenbrier, run r4](runs/final.png)
 
-*Final database of revision A from the release run r1 (revision A's
+*Final database of revision A from the release run r4 (revision A's
 current layout), same colours, fill and decap in grey.*
 
 ## Revisions
@@ -36,74 +36,87 @@ of `build/greenbrier`, revision B's those of `build/revb`
 
 Each figure names the run that measured it (records in `runs/`). SRAM
 timing and power rest on the macro's typical-only view and are estimates.
-Revision A's figures are those of the release run r1
-(runs/r1_release.rst): `make signoff THREADS=8 RECORD=--record` on a
-clean clone of commit 1000986 with no build folder, which built revision
+Both columns are those of the release run r4 (runs/r4_release.rst):
+`make signoff THREADS=8 RECORD=--record` on a clean clone of commit
+f8c3c63 with no build folder, in a bare environment, which built revision
 A to GDS, signed it off, ran the own checks, then made revision B's edit
-on that final database, routed, signed and checked it, and recorded both
-sets of rows of `runs/signoff.csv`. Revision B's figures are those of run
-rb3 (runs/rb3_revb_incremental.rst): `make signoff_b` at commit f834990
-on run r1's revision A, in which the edit routes only the changed nets
-and those beside changed cells again; run r1's revision B, which routed
-every net again, is in its record. Runs a9 (revision A) and rb2
-(revision B) gave the figures before them (runs/a9_eco_route.rst,
-runs/rb2_revb_layout.rst).
+on that final database, routed the changed nets beside the kept wiring,
+signed and checked it, and recorded both sets of rows of
+`runs/signoff.csv`. The release runs before it were run r1 (release 1.0,
+commit 1000986; runs/r1_release.rst), whose revision B routed every net
+again, and runs r2 and r3, which stopped in revision A's ECO.
 
-| Target (specification) | Limit | Revision A, run r1 | Revision B, run rb3 | Source |
+| Target (specification) | Limit | Revision A, run r4 | Revision B, run r4 | Source |
 |---|---|---|---|---|
 | Throughput, descriptors per 1,000 cycles | at least 937 | 937.5 | 937.5 | signoff bench |
 | Verdict latency, cycles | at most 8 | 6 | 6 | signoff bench |
-| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +2.0 ps (TT +152.0, FF +209.0) | +5.5 ps (TT +151.3, FF +208.9) | signoff slack |
-| Hold, func and shift modes | 0 ps | +8.2 ps at SS, +7.8 TT, +7.0 FF | +8.1 ps at SS, +7.5 TT, +6.3 FF | signoff slack |
-| Setup on restart-controlled loop endpoints | at least 50 ps | +73.4 ps | +67.6 ps | `make restart_slack` |
-| Slew (Liberty limit) | 320 ps | met at every corner (worst 313.9 ps at FF) | met at every corner (worst 291.8 ps at SS) | signoff electrical |
-| Skew within clk_core | 80 ps | 69.9 ps SS, 54.9 TT, 46.8 FF | 71.0 ps SS, 54.9 TT, 46.8 FF | `make clock_report` |
-| Idle power over full load | at most 15% | 13.9% (2.512 of 18.104 mW, standard cells at TT) | 13.9% (2.527 of 18.129 mW) | `make idle_power` |
-| Static IR drop per rail | 3% | 1.43% (10.0 mV VSS; VDD 1.39%) | 1.43% (10.0 mV VSS; VDD 1.39%) | signoff ir |
-| Power on the workload | | 59.1 mW (macros 41.0 mW) | 59.1 mW (macros 41.0 mW) | signoff power |
-| SLVT share of cells | at most 32% | 4.0% (3,418 cells; 1 RVT cell, the rest LVT) | 4.1% (3,486 cells; 1 RVT cell, the rest LVT) | `make design_figures` |
-| Cells | planned 50,000, ceiling 100,000 | 78,169 synthesized, 85,029 placed after the ECO (and 5,282 taps) | 78,119 synthesized, 85,081 placed (and 5,282 taps) | signoff size, `make design_figures` |
-| Utilization at 1.5:1 | 54% | 52.4% of a 225.774 x 150.390 um core | 52.5% | `make design_figures` |
+| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +5.1 ps (TT +100.5, FF +149.5) | +5.0 ps (TT +99.1, FF +149.3) | signoff slack |
+| Hold, func and shift modes | 0 ps | +28.0 ps at SS, +18.2 TT, +8.7 FF | +29.3 ps at SS, +18.0 TT, +6.6 FF | signoff slack |
+| Setup on restart-controlled loop endpoints | at least 50 ps | +54.6 ps | +55.8 ps | `make restart_slack` |
+| Slew (Liberty limit) | 320 ps | met at every corner (worst 271.1 ps at SS) | met at every corner (worst 295.2 ps at FF) | signoff electrical |
+| Skew within clk_core | 80 ps | 69.0 ps SS, 52.3 TT, 44.1 FF | 71.8 ps SS, 53.8 TT, 44.1 FF | `make clock_report` |
+| Idle power over full load | at most 15% | 13.9% (2.555 of 18.354 mW, standard cells at TT) | 14.0% (2.569 of 18.378 mW) | `make idle_power` |
+| Static IR drop per rail | 3% | 1.45% (10.1 mV VSS; VDD 1.37%) | 1.45% (10.1 mV VSS; VDD 1.37%) | signoff ir |
+| Power on the workload | | 59.4 mW (macros 41.0 mW) | 59.4 mW (macros 41.0 mW) | signoff power |
+| SLVT share of cells | at most 32% | 5.2% (4,466 cells; 2 RVT cells, the rest LVT) | 5.3% (4,510 cells; 2 RVT cells, the rest LVT) | `make design_figures` |
+| Cells | planned 50,000, ceiling 100,000 | 78,391 synthesized, 85,823 placed after the ECO (and 5,282 taps) | 78,590 synthesized, 85,860 placed (and 5,282 taps) | signoff size, `make design_figures` |
+| Utilization at 1.5:1 | 54% | 52.8% of a 225.774 x 150.390 um core | 52.8% | `make design_figures` |
 | Pin sides | as specified | met | met | `make design_figures` |
 | Signals M1 to M7, power M8 and M9 | as specified | met, 0 routing violations | met, 0 routing violations | signoff routing |
 | DRC and LVS | clean | passed (DRC on 77 of 384 windows) | passed (DRC on 77 of 384 windows) | signoff drc and lvs |
 | Bench coverage, lines and branches | 90% | 99.8% and 98.9% | 99.8% and 98.9% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| ECO cells added or moved | at most 300 | | 102 added (with 17 slew buffers and 18 repair buffers), 0 moved; 34 resized, 50 tie cells removed; 3,429 nets rerouted (run r1: 38,836) | `signoff/greenbrier_eco.toml` goal, frozen |
-| Equivalence to the RTL | proved (sign-off) | proved (signoff equiv) | 4 of 17,822 registers undecided by signoff equiv (`tool:` row); proved by `make equiv_points` | signoff equiv, `make equiv_points` |
+| ECO cells added or moved | at most 300 | | 87 added (with 20 repair buffers), 0 moved; 8 resized in place, 50 tie cells removed; 1,273 nets routed, 82,144 kept (run rb3: 102 added; run r1 routed every net) | `signoff/greenbrier_eco.toml` goal, frozen |
+| Equivalence to the RTL | proved (sign-off) | proved (signoff equiv) | 11 of 17,822 registers undecided by signoff equiv (`tool:` row; runs r1 and rb3: 4); proved by `make equiv_points` | signoff equiv, `make equiv_points` |
 
 ## Status
 
-**Release 1.0, at commit 1000986 (run r1). Revision A is signed off;
+**Release 1.1, at commit f8c3c63 (run r4). Revision A is signed off;
 revision B is not: its sign-off leaves one item open, a `tool:` row.**
 The release run (`make signoff THREADS=8 RECORD=--record` on a clean
-clone of commit 1000986, empty build folder, bare environment; 4 h 39
-min in all on this host) built both revisions to GDS in one command:
+clone of commit f8c3c63, empty build folder, bare environment; 5 h 31 min
+in all on this host) built both revisions to GDS in one command, each
+post-route change routed beside the kept wiring:
 
 - Revision A: `signoff run signoff/greenbrier.toml` printed SIGNOFF PASS,
   27 checks passed (slack 36 of 36 and electrical 13 of 13 among them),
-  and every own check and each `_bad` target behaved as it must. The
-  lock check was not applicable in the clone, which has no locked folder
-  beside it; `signoff lock` in the project's checkout of the same commit
-  printed LOCK PASS.
+  and every own check and each `_bad` target behaved as it must. Its
+  ECO (21 new or resized cells after 42 Vt swaps) routed 2,550 nets
+  beside 80,799 kept ones in the fourth of four sessions of
+  `flow/eco_sessions.sh`: the first three each stopped on a pin without
+  access point and handed its net to the next session. The lock check
+  was not applicable in the clone, which has no locked folder beside
+  it; `signoff lock` in the project's checkout printed LOCK PASS.
 - Revision B: `signoff run signoff/greenbrier_eco.toml` printed SIGNOFF
   OPEN (not signed off): 27 checks passed (slack, electrical, frozen and
-  the 300-cell goal among them) and `equiv` is open, as the `tool:` row of
-  `signoff/pending` lists it: the check leaves 4 of 17,822 registers' next
-  states undecided (u_lookup.p2_signature[2], [3], [5] and [31], tag-hash
-  XOR trees) within its fixed budget of 50,000 SAT conflicts a point,
-  which `patience` does not raise. This run tried it again with signoff
-  1.6d on the new files: the same four registers. The own check `make
-  equiv_points` stands in for it (it proves those four next states equal
-  on the final and the resynthesized netlists with every flip-flop cut);
-  it passed in this run, and every other own check and each `_bad`
-  target on revision B's files behaved as it must.
+  the 300-cell goal among them: 87 cells added, 0 moved) and `equiv` is
+  open, as the `tool:` row of `signoff/pending` lists it: on this netlist
+  the check leaves 11 of 17,822 registers' next states undecided
+  (u_lookup.p2_signature[0], [2], [4], [5], [10], [17], [19], [21], [25], [27] and [30], tag-hash XOR trees;
+  runs r1 and rb3: 4 others). The edit routed 1,273 nets beside 82,144
+  kept ones in the second of two sessions. Every own check and `_bad`
+  target on revision B's files behaved as it must, but the release run's
+  `make equiv_points` proved run r1's four registers, its default list,
+  not this run's eleven; run on this run's files with the eleven (after
+  the run, 9 min 31 s) it proved all eleven equal, and its default list
+  is now those eleven.
 
-`make signoff` exited 0 after 4 h 39 min: sign-off's OPEN verdict exits 0
+`make signoff` exited 0 after 5 h 31 min: sign-off's OPEN verdict exits 0
 when all that failed is on the pending list, and every own check passed.
 That exit status is therefore not a sign-off of revision B. The release
 goes ahead from these routed databases with that row open, and revision B
 stays not signed off until the check decides those registers.
+
+**Release 1.0, at commit 1000986 (run r1).** The first release run
+(runs/r1_release.rst) signed off revision A (SIGNOFF PASS, 27 checks)
+and left revision B's sign-off OPEN on the same `tool:` row. The check
+leaves 4 of 17,822 registers' next states undecided (u_lookup.p2_signature[2],
+[3], [5] and [31], tag-hash XOR trees) within its fixed budget of 50,000
+SAT conflicts a point, which `patience` does not raise; the own check
+`make equiv_points` stands in for it (it proves those four next states
+equal on the final and the resynthesized netlists with every flip-flop
+cut). Run r1's revision B routed every net again; its revision A's ECO
+swapped two cells in place and routed nothing.
 
 **After release 1.0: revision B routes only the changed nets (commit
 f834990, run rb3).** `make signoff_b` at commit f834990, on run r1's
@@ -154,7 +167,8 @@ rest of revision A's chain on it printed SIGNOFF PASS (setup at SS +5.1
 ps, hold at FF +8.7 ps, restart endpoints +54.6 ps, every own check
 passing; a seeded build, not a release result). Since
 commit bd4b873 every restart of the ECO's routing runs in a new session
-(`flow/eco_sessions.sh`); no run of the flow has taken it yet.
+(`flow/eco_sessions.sh`); release run r4 was the first run of the flow
+to take it.
 
 **Synthesis repeats (commit c73963e).** Two causes were found: the
 passes that Yosys runs on its own thread pool, and the one session of
@@ -167,8 +181,14 @@ long as the release run's, in a bare environment, gave that run's netlist
 byte for byte. A clone at a path one character longer gave another one
 (same input RTLIL and log; the names and aliases differ from the
 generic synthesis on), so the netlist still depends on the length of the
-checkout's path; which pass orders by memory layout was not found
-(runs/r3_release_attempt.rst).
+checkout's path (runs/r3_release_attempt.rst). Beside run r4 the
+difference was narrowed: from the same RTLIL the logs are equal to the
+end of ABC, and the two netlists differ only in the names and order of
+the 1,434 buffers that `insbuf` adds, which follow the order of the
+module's connections that the clean-up before it leaves; the logic is
+the same, the layout is not (runs/r4_release.rst). Synthesis was not
+changed, so that `make` at this commit builds the release's netlist in a
+checkout whose path is as long as run r4's (35 characters).
 
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
@@ -266,7 +286,12 @@ incremental routing of the changed nets only: sign-off's `frozen` check
 counts 3,429 nets rerouted in run rb3 (run r1: 38,836), with clock tree,
 ports, pins, pin order, outline and placement unchanged.
 
-**Hand-off views.** `make handoff_a` and `make handoff_b` built every
+**Hand-off views.** In release run r4's clone, `make handoff_a` and
+`make handoff_b` built every view of both revisions from that run (exit 0,
+3 min 45 s and 5 min); each GDS equals its `6_final.gds`, revision B's LEF
+equals revision A's but for the header lines, and the two revisions' SDCs
+are equal once headers and reference pins are taken out
+(runs/r4_release.rst). Before that, `make handoff_a` and `make handoff_b` built every
 view of both revisions from run r1 (three SPEFs, LEF, netlists with and
 without supply pins, Liberty at SS, TT and FF, both SDCs and the GDS, with
 checksums; doc/handoff_views.rst). Each GDS equals its `6_final.gds`, and
@@ -284,7 +309,7 @@ shows it failing on a damaged input) cover what sign-off does not measure:
 scan shift through all 9 chains, a four-state reset check, skew and clock
 slew per corner, idle power, SLVT share, utilization, outline and pin
 sides, and the setup margin of the restart-controlled endpoints. For
-revision B, `make equiv_points` stands in for the four registers that
+revision B, `make equiv_points` stands in for the registers that
 sign-off's equivalence check leaves undecided (the `tool:` row in
 `signoff/pending`). The SDC
 sets no clock-path slew limit, so the clock slew is only reported.
@@ -321,10 +346,11 @@ database, `signoff run signoff/greenbrier_eco.toml` and the own checks on
 revision B's files (`make signoff_b`). Each own check runs with its `_bad`
 target. A failing own check counts as open only while `signoff/pending`
 lists it under its own name. Detailed routing runs on 8 threads and up
-to 38 GB of memory (run r1: 1 h 28 min for revision A, 1 h 33 min for
-revision B's edit when it routed every net, 23 min in run rb3 with only
-the changed nets, on a host about twice as fast as that of runs a1 to
-rb2), so CI stops at placement. Other targets:
+to 38 GB of memory (run r4: 1 h 15 min for revision A's routing, 1 h 30
+min for its ECO stage in four sessions, 44 min for revision B's edit in
+two; run r1: 1 h 33 min for revision B's edit when it routed every net;
+on a host about twice as fast as that of runs a1 to rb2), so CI stops at
+placement. Other targets:
 
 | Target | What it does |
 |---|---|
