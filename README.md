@@ -331,7 +331,8 @@ It runs the sign-off tool's lock, design, bench, coverage (90% of lines and
 branches) and mutant checks, then revision B's lock, design and bench
 checks; beside them the flow through placement, then `signoff run --early`
 on the placed database, the floorplan check and its damaged-copy check
-together. `.ci/run` on a clean clone of commit dc2aeba took 9 min 44 s
+together. `.ci/run` on a clean clone of commit 3897f42 took 6 min 26 s
+(exit 0, nothing else running); at dc2aeba it took 9 min 44 s
 on the host of run r1 (exit 0, machine otherwise idle; synthesis now runs
 Yosys on one thread); at a0ce09a it took 6 min 32 s (beside release run
 r2's 8-thread routing);
