@@ -33,7 +33,7 @@ export DESIGN_JSON
 .PHONY: checks checks_bad scan_shift scan_shift_bad reset_check reset_check_bad \
         clock_report clock_report_bad idle_power idle_power_bad design_figures design_figures_bad \
         restart_slack restart_slack_bad \
-        equiv_points equiv_points_bad
+        equiv_points equiv_points_bad equiv_points_report_bad equiv_points_noreport_bad
 
 checks: scan_shift reset_check clock_report idle_power design_figures restart_slack
 checks_bad: scan_shift_bad reset_check_bad clock_report_bad idle_power_bad design_figures_bad restart_slack_bad
@@ -141,26 +141,47 @@ restart_slack_bad: $(FINAL_DB)
 # ---------------------------------------------------------------------------
 # Next-state equivalence of registers that sign-off's equiv leaves undecided
 # ---------------------------------------------------------------------------
-# Revision B: sign-off's equiv check leaves these eleven registers' next
-# states undecided on the netlist of release run r4 (its SAT budget of
-# 50,000 conflicts a point; the row in signoff/pending; runs r1 and rb3 left
-# four others: [2], [3], [5] and [31]), so this check proves them on its
-# own: the final
-# netlist's cones against the resynthesized patched RTL's, every flop cut,
-# by ABC's cec with a budget of 5,000,000 conflicts (scripts/equiv_points.sh).
-EQUIV_GOLD      ?= $(BUILD)/revb/1_synth.v
-EQUIV_GATE      ?= $(BUILD)/revb/6_final.v
-EQUIV_REGISTERS ?= u_lookup.p2_signature[0]_reg u_lookup.p2_signature[10]_reg \
-                   u_lookup.p2_signature[17]_reg u_lookup.p2_signature[19]_reg \
-                   u_lookup.p2_signature[21]_reg u_lookup.p2_signature[25]_reg \
-                   u_lookup.p2_signature[27]_reg u_lookup.p2_signature[2]_reg \
-                   u_lookup.p2_signature[30]_reg u_lookup.p2_signature[4]_reg \
-                   u_lookup.p2_signature[5]_reg
+# Revision B: sign-off's equiv check can leave registers' next states
+# undecided within its SAT budget (the row in signoff/pending). This check
+# takes them from that sign-off run's own report (EQUIV_SIGNOFF: report.json
+# and equiv/points.txt) and proves them on its own: the final netlist's
+# cones against the resynthesized patched RTL's, every flop cut, by ABC's
+# cec with a budget of 5,000,000 conflicts a point (scripts/equiv_points.sh).
+# It fails when that report is missing, can't be read, is of other netlists
+# or lists another kind of point.
+EQUIV_GOLD    ?= $(BUILD)/revb/1_synth.v
+EQUIV_GATE    ?= $(BUILD)/revb/6_final.v
+EQUIV_SIGNOFF ?= $(BUILD)/signoff_revb
 
 equiv_points:
-	scripts/equiv_points.sh $(EQUIV_GOLD) $(EQUIV_GATE) $(CHECKS_BUILD)/equiv_points $(EQUIV_REGISTERS)
+	scripts/equiv_points.sh $(EQUIV_GOLD) $(EQUIV_GATE) $(CHECKS_BUILD)/equiv_points --signoff $(EQUIV_SIGNOFF)
 
-# The gate's first two registers change places.
-equiv_points_bad:
+# Three damaged inputs, each of which the check must fail:
+# - the gate's two registers below change places (the only typed list);
+# - sign-off's report gains one undecided register beyond its own count;
+# - there is no sign-off report at all.
+EQUIV_SWAP_REGISTERS := u_lookup.p2_signature[0]_reg u_lookup.p2_signature[2]_reg
+EQUIV_DAMAGED        := $(DAMAGED)/equiv_signoff
+
+equiv_points_bad: equiv_points_report_bad equiv_points_noreport_bad
 	$(call expect_failure,EQUIV_SWAP=1 scripts/equiv_points.sh $(EQUIV_GOLD) $(EQUIV_GATE) \
-	  $(CHECKS_BUILD)/equiv_points_bad $(EQUIV_REGISTERS),$(CHECKS_BUILD)/equiv_points_bad.log,NOT EQUIVALENT)
+	  $(CHECKS_BUILD)/equiv_points_bad --registers $(EQUIV_SWAP_REGISTERS),$(CHECKS_BUILD)/equiv_points_bad.log,NOT EQUIVALENT)
+
+# The added register is the first p2_signature bit that the report does not
+# list, so the report names a register outside the run's undecided set.
+equiv_points_report_bad:
+	@rm -rf $(EQUIV_DAMAGED) && mkdir -p $(EQUIV_DAMAGED)/equiv
+	cp $(EQUIV_SIGNOFF)/report.json $(EQUIV_DAMAGED)/report.json
+	cp $(EQUIV_SIGNOFF)/equiv/points.txt $(EQUIV_DAMAGED)/equiv/points.txt 2>/dev/null || : > $(EQUIV_DAMAGED)/equiv/points.txt
+	for bit in $$(seq 0 31); do \
+	  name="u_lookup.p2_signature[$$bit]_reg"; \
+	  grep -qxF "undecided registers $$name" $(EQUIV_DAMAGED)/equiv/points.txt || \
+	    { echo "undecided registers $$name" >> $(EQUIV_DAMAGED)/equiv/points.txt; break; }; \
+	done
+	$(call expect_failure,scripts/equiv_points.sh $(EQUIV_GOLD) $(EQUIV_GATE) $(CHECKS_BUILD)/equiv_points_report_bad \
+	  --signoff $(EQUIV_DAMAGED),$(CHECKS_BUILD)/equiv_points_report_bad.log,undecided registers where)
+
+equiv_points_noreport_bad:
+	@rm -rf $(EQUIV_DAMAGED)_none && mkdir -p $(EQUIV_DAMAGED)_none
+	$(call expect_failure,scripts/equiv_points.sh $(EQUIV_GOLD) $(EQUIV_GATE) $(CHECKS_BUILD)/equiv_points_noreport_bad \
+	  --signoff $(EQUIV_DAMAGED)_none,$(CHECKS_BUILD)/equiv_points_noreport_bad.log,report.json can.t be read)

@@ -1,9 +1,17 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# equiv_points.sh : next-state equivalence of named registers, two netlists
+# equiv_points.sh : next-state equivalence of registers, two netlists
 # ===========================================================================
-# Usage: equiv_points.sh GOLD_NETLIST GATE_NETLIST OUT_DIR REGISTER...
-# For each named register, the function at its flop's D pin in GATE_NETLIST
+# Usage: equiv_points.sh GOLD_NETLIST GATE_NETLIST OUT_DIR --signoff SIGNOFF_DIR
+#        equiv_points.sh GOLD_NETLIST GATE_NETLIST OUT_DIR --registers REGISTER...
+# With --signoff the registers are those that the sign-off run in
+# SIGNOFF_DIR left undecided in its equiv check (its report.json and
+# equiv/points.txt, read by scripts/equiv_report.py). That report must be
+# there, must be of these two netlists (its hashes of GOLD_NETLIST and of
+# the database beside GATE_NETLIST) and must list nothing but undecided
+# registers; otherwise the check fails. --registers takes a typed list and
+# serves only the damaged-input target.
+# For each register, the function at its flop's D pin in GATE_NETLIST
 # must equal the one in GOLD_NETLIST. Both netlists are read with the cell
 # models of scripts/sim_cells.py, flattened, and every flop is cut: its QN
 # becomes an input named after the register, so both cones must start at
@@ -22,22 +30,43 @@ fail() {
   exit 1
 }
 
-[ $# -ge 4 ] || fail "usage: equiv_points.sh GOLD_NETLIST GATE_NETLIST OUT_DIR REGISTER..."
+[ $# -ge 5 ] || fail "usage: equiv_points.sh GOLD GATE OUT_DIR --signoff SIGNOFF_DIR | --registers REGISTER..."
 gold=$1
 gate=$2
 out=$3
-shift 3
-registers=("$@")
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
-kit_models=$flow_home/platforms/asap7/verilog/stdcell
+mode=$4
+shift 4
 for file in "$gold" "$gate"; do
   [ -f "$file" ] || fail "netlist $file is missing"
 done
-command -v yosys > /dev/null || fail "yosys is not installed"
-command -v yosys-abc > /dev/null || fail "yosys-abc is not installed"
 rm -rf "$out"
 mkdir -p "$out"
-
+case $mode in
+  --signoff)
+    [ $# -eq 1 ] || fail "--signoff takes one folder"
+    if ! python3 scripts/equiv_report.py "$1" "$gold" "${gate%.v}.odb" "$out/registers.txt" > "$out/report.log" 2>&1; then
+      grep -m 1 -E '^FAIL equiv_points: ' "$out/report.log" || echo "FAIL equiv_points: equiv_report.py stopped (see $out/report.log)"
+      exit 1
+    fi
+    mapfile -t registers < "$out/registers.txt"
+    if [ ${#registers[@]} -eq 0 ]; then
+      echo "PASS equiv_points: sign-off's equiv in $1 left no register undecided, so nothing stands open"
+      exit 0
+    fi
+    source_text="undecided by sign-off in $1"
+    ;;
+  --registers)
+    registers=("$@")
+    source_text="typed"
+    ;;
+  *)
+    fail "unknown option $mode"
+    ;;
+esac
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+kit_models=$flow_home/platforms/asap7/verilog/stdcell
+command -v yosys > /dev/null || fail "yosys is not installed"
+command -v yosys-abc > /dev/null || fail "yosys-abc is not installed"
 python3 scripts/sim_cells.py "$kit_models" "$out/cells.v" "$gold" "$gate" > "$out/cells.log" 2>&1 ||
   fail "$(tail -n 1 "$out/cells.log")"
 
@@ -95,7 +124,7 @@ fi
 yosys-abc -c "cec -n -C 5000000 -v $out/gold.blif $out/gate.blif" > "$out/abc.log" 2>&1 ||
   fail "ABC stopped (see $out/abc.log)"
 if grep -q "Networks are equivalent" "$out/abc.log"; then
-  echo "PASS equiv_points: ${#registers[@]} registers' next states proved equal over $(wc -l < "$out/gold_inputs.txt") cone inputs: ${registers[*]}"
+  echo "PASS equiv_points: ${#registers[@]} registers ($source_text): next states proved equal over $(wc -l < "$out/gold_inputs.txt") cone inputs: ${registers[*]}"
   exit 0
 fi
 fail "not proved equal: $(grep -E -i 'equivalent|undecided|timeout|fail' "$out/abc.log" | head -n 2 | tr '\n' ' ')"
