@@ -320,8 +320,9 @@ Bits        Width  Field
 6:0         7      payload type matched by this entry
 7           1      entry valid
 8           1      video
-16:9        8      RTP clock rate, kHz (8, 16, 48, 90)
-23:17       7      equipment impairment Ie, 0 to 95 (a larger value counts as 95)
+16:9        8      RTP clock rate, kHz, 0 to 255 (8, 16, 48 and 90 are usual)
+23:17       7      equipment impairment Ie, 0 to 95 (a larger value counts as 95
+                   and reads back as written)
 29:24       6      packet-loss robustness Bpl
 39:30       10     playout depth, ms
 47:40       8      fixed one-way delay, units of 4 ms
@@ -337,7 +338,8 @@ its own. Its profile index is that entry's number.
 Bits        Width  Field
 ==========  =====  ============================================================
 3:0         4      idle timeout in ticks, 0 disables aging
-8:4         5      tick shift s: one tick is 2^s cycles (values above 28 act as 28)
+8:4         5      tick shift s: one tick is 2^s cycles (values above 28 act as
+                   28 and read back as written)
 15:9        7      reserved, read 0
 19:16       4      interim period: 0 off, n = 1 to 9 every 2^(n-1) scanner
                    passes, 10 to 15 off
@@ -493,7 +495,8 @@ A matched packet that misses starts its context from the descriptor:
 probation 1, ``max_seq`` the packet's sequence number, last transit ``tr16``,
 playout reference ``tr8``, profile index and video flag from its profile,
 last-activity tick the current tick, and every other field 0. Its verdict
-has ``probation`` set.
+has ``matched``, ``allocated``, ``probation`` and ``reported`` set,
+``evicted`` over a valid victim, and no other bit.
 
 10.3 Sequence check
 -------------------
@@ -517,24 +520,25 @@ MAX_DROPOUT 3000, MAX_MISORDER 100 and MIN_SEQUENTIAL 2. With ``udelta = (seq
   not counted.
 
 A packet that is not counted changes only ``probation``, ``max_seq``,
-``bad_seq``, ``resync``, ``cycles``, the profile fields of section 10.4 and
-the last-activity tick. Every hit sets the last-activity tick to the current
-tick as it is in the packet's P5.
+``bad_seq``, ``resync``, ``cycles``, the profile fields, on a restart the
+state of section 10.4, and the last-activity tick. Every hit sets the
+last-activity tick to the current tick as it is in the packet's P5.
 
 10.4 Reference restart
 ----------------------
 
 One restart select ``restart`` covers the jitter, burst/gap and playout
 state. In revision A it is true when the packet's profile index differs from
-the context's, and the context then takes the new index and video flag.
-When ``restart`` is true:
+the context's. On every restart the context takes the packet's profile
+index and video flag. When ``restart`` is true:
 
 * the jitter times 16 becomes 0 and the last transit ``tr16``,
 * the playout reference becomes ``tr8``, so the packet is not late,
 * unless the context was video before and after, ``pkt``, ``single_loss``,
-  ``loss_seen``, ``frame_lost``, c11, c13, c14, c22, c23 and c33 become 0 and
-  the packet is then applied with no loss. A video context that stays video
-  keeps its frame counts and is processed as if there were no restart.
+  ``loss_seen``, ``frame_lost``, c11, c13, c14, c22, c23 and c33 become 0,
+  and the loss model takes the packet with no loss, while ``lost`` still
+  rises by ``k``. A video context that stays video keeps its frame counts
+  and is processed as if there were no restart.
 
 The restart applies to a counted or uncounted packet alike.
 
@@ -606,7 +610,8 @@ its P2, which is the view in acceptance order. At its P5:
 ===========
 
 The scorer computes the R-factor and MOS of a summary in integer arithmetic,
-with the profile fields that the request took at P5. For a voice context
+with the fields of the profile entry that the summarized context's index
+names, as they are at the request's P5, valid or not. For a voice context
 ``L = max(lost, 0) + late`` and ``T = received + max(lost, 0)``. For a video
 context ``L`` is the lost-frame count and ``T`` the frame count.
 
