@@ -93,6 +93,22 @@ clean:
 	rm -rf $(BUILD)/greenbrier $(BUILD)/signoff_*
 
 # ---------------------------------------------------------------------------
+# Figures of the integration datasheet (sections 2.3, 3.1 and 3.2)
+# ---------------------------------------------------------------------------
+# Port-group slack and clock arrivals on a final database and its SPEF, one
+# session a corner; FLOW_BUILD=$(BUILD)/revb gives revision B's. A report,
+# not a check: it builds nothing and stops when a file is missing.
+.PHONY: datasheet_figures
+datasheet_figures:
+	@mkdir -p $(FLOW_BUILD)/reports
+	@for corner in SS TT FF; do \
+	  out=$(FLOW_BUILD)/reports/datasheet_figures_$$corner.txt; \
+	  FIGURE_CORNER=$$corner CHECK_DB=$(FLOW_BUILD)/6_final.odb $(CHECK_OPENROAD) scripts/datasheet_figures.tcl > $$out.log 2>&1; \
+	  grep -qx "DONE datasheet_figures $$corner" $$out.log || { grep -E '^(ERROR|Error)' $$out.log; echo "datasheet_figures $$corner: no report (see $$out.log)"; exit 1; }; \
+	  grep -E '^(corner|port|clock) ' $$out.log > $$out; cat $$out; \
+	done
+
+# ---------------------------------------------------------------------------
 # Placement picture for runs/ (generated, then committed)
 # ---------------------------------------------------------------------------
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef

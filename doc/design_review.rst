@@ -101,9 +101,11 @@ E9    clarification   One chain grows by 8, and shift hold into and   Chain leng
                       out of the new flops                            runs through every chain; shift hold is timed by sign-off
 E10   clarification   Exceptions of the frozen comparison and how     Listed with reasons in ``signoff/greenbrier_eco.toml``; the
                       cells are counted                               300-cell limit is a goal on cells added and moved
-E11   risk            Equivalence scope                               Sign-off proves the edited netlist against the resynthesized
-                                                                      patched RTL (``equiv``) and the patched RTL (``rtl``), and
-                                                                      gate-level simulation runs the revision B bench on it
+E11   risk            Equivalence scope                               Sign-off compares the edited netlist with the resynthesized
+                                                                      patched RTL (``equiv``) and the patched RTL (``rtl``);
+                                                                      ``make equiv_points`` proves the registers that ``equiv``
+                                                                      leaves undecided, read from that run's report; gate-level
+                                                                      simulation runs the revision B bench on it
 E12   clarification   What the bench needs                            Covered by the revision B cases of ``eco/tb.patch``
 E13   clarification   Video behaviour on a dropout restart read two   Section 12 of the interface now says that a context that is
                       ways                                            video before and after keeps its frame counts and counts the

@@ -47,9 +47,11 @@ For a stepped packet ``gap = udelta - 1``, and for every other class
 The new restart select is ``p4_check.restart or (th != 0 and gap[11:4] >=
 th)``. Taking the term after the multiplexer gives the same value as the
 RTL's term per candidate, because the multiplexer's select is the same
-for all fields of ``p4_check``. Equivalence of the edited netlist with the
-patched RTL is proved by sign-off (``equiv`` against the synthesized
-patched RTL, ``rtl`` against the patched RTL).
+for all fields of ``p4_check``. Sign-off compares the edited netlist with
+the synthesized patched RTL (``equiv``) and with the patched RTL
+(``rtl``). The registers whose next states ``equiv`` leaves undecided
+(the ``tool:`` row of signoff/pending) are proved by ``make
+equiv_points``, which takes them from that sign-off run's own report.
 
 The read data of the control register gains bits 31:24: ``cfg_data[31:24]``
 in the cycle of a control write and ``th`` otherwise, like bits 3:0. The
