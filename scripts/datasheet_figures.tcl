@@ -39,6 +39,14 @@ foreach lib [concat [string map [list _${corner}_ _${figure_corner}_] $liberty_f
 }
 read_db $database
 set block [ord::get_db_block]
+# The SPEF goes in ahead of the SDC, whose port budgets count from the
+# clock arrival in hand (read after it, they count from arrivals without
+# wiring: -27.8 ps at rpt_tdata on run r5's revision A, where sign-off
+# reads +5.1 ps), and again after it for the SDC's loads, as the flow's
+# final stage does.
+if {[catch {read_routed_spef $spef} message]} {
+  stop $message
+}
 set clock_tree_built 1
 if {[catch {read_sdc $sdc_func} message]} {
   stop "$sdc_func: $message"
