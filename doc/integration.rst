@@ -15,24 +15,18 @@ register-file macros and returns a 16-bit verdict for every packet. It scores
 each stream's E-model R-factor and MOS and sends them on a 256-bit report
 bus.
 
-The block is one flat ASAP7 layout with a single supply. Measured figures in
-this datasheet come from run a1, the first full pass to GDS, built with the
-flow of commit 916acf7 and recorded in runs/a1_first_pass.rst, unless a
-table names run a3, run a8, run a9, run r1, run rb3 or run r4. Run r4, the
-release run of release 1.1 (``make signoff`` on a clean checkout of commit
-f8c3c63, runs/r4_release.rst), made the current layouts of both
-revisions: revision A's ECO added or resized 21 cells after routing and
-routed 2,550 nets beside the kept wiring, and revision B's edit on it
-routed 1,273 nets. Run r1, the release run of release 1.0 (commit
-1000986, runs/r1_release.rst), made the layout of revision A before it,
-which took two Vt swaps in place after routing and no new cell; run rb3
-(commit f834990, runs/rb3_revb_incremental.rst) made revision B's on
-that. Run a9, the layout before run r1, was run a3's routed database through the timing ECO with 19
-slew buffers and one resized cell and every net routed again
-(runs/a3_closure.rst, runs/a9_eco_route.rst); run a8 was the same database
-with its swaps in place only (runs/a8_rvt_hold.rst). Floorplan, ports,
-pins and grid are the same in all six runs. Each table says where its
-figures were read. The main facts are given in the table below.
+The block is one flat ASAP7 layout with a single supply. Its shipped
+layouts, of both revisions, are those of release run r4 (release 1.1:
+``make signoff`` on a clean checkout of commit f8c3c63,
+runs/r4_release.rst). Revision A's ECO there added or resized 21 cells
+after routing and routed 2,550 nets beside the kept wiring; revision B's
+edit on revision A's final database routed 1,273 nets. The measured
+figures of this datasheet are run r4's unless a table names another run;
+the port-group slack and clock arrivals, which sign-off does not list,
+were read with ``make datasheet_figures`` on the same layouts built again
+(run r5, runs/r5_equiv_points.rst). Floorplan, ports, pins and grid are
+those of every run since run a1. The main facts are given in the table
+below.
 
 =========================  ======================================================
 Item                       Value
@@ -120,42 +114,46 @@ Every input is driven in the constraints by ``BUFx4_ASAP7_75t_L`` (the clock
 inputs included). Every output is loaded with 4 fF, except the report
 outputs, which are loaded with 8 fF for the longer wire to the fabric. The
 flow puts a buffer between each port and the logic, and the sign-off of run
-a1 found no port that meets logic without one.
+r4 found no port that meets logic without one.
 
 2.3 Port slack
 --------------
 
 The table below gives the worst slack of each port group against the budgets
-above, from the sign-off timing of run a1 in the functional mode on the
-extracted layout. Setup is worst at SS for every group. Hold is given at the
-corner where it is worst.
+above, on the extracted layouts of release run r4 in the functional mode,
+for revision A and revision B. Setup is worst at SS for every group. Hold is
+given at the corner where it is worst, FF for every group. The figures were
+read with ``make datasheet_figures`` (run r5, the same layouts built again:
+runs/r5_equiv_points.rst); the worst output, ``rpt_tdata``, is sign-off's
+worst output path of each revision (+5.1 and +5.0 ps).
 
-==================================  ===============  ===================
-Ports                               Setup at SS, ps  Hold, ps (corner)
-==================================  ===============  ===================
-``desc_tdata``                      +389.3           +10.0 (FF)
-``desc_tvalid``                     +254.1           +25.1 (FF)
-``desc_tready``                     +145.9           +86.6 (FF)
-``verdict_data``                    +60.6            +74.6 (FF)
-``verdict_valid``                   +96.8            +117.1 (FF)
-``rpt_tdata``                       +30.8            +59.4 (FF)
-``rpt_tvalid``                      +38.0            +173.2 (FF)
-``rpt_tready``                      +60.5            +6.1 (FF)
-``tod_time``                        +2,176.7         +32.0 (FF)
-``scan_in[7:0]``                    +483.8           -0.4 (SS), open
-``scan_out[7:0]``                   +500.3           +60.0 (FF)
-``scan_in[8]``                      +2,625.3         +36.2 (FF)
-``scan_out[8]``                     +2,533.9         +109.1 (FF)
-``rst_core_n`` (bound)              +998.3           not checked
-``rst_tod_n`` (bound)               +1,057.5         not checked
-==================================  ===============  ===================
+==================================  =======================  =======================
+Ports                               Setup at SS, ps (A / B)  Hold at FF, ps (A / B)
+==================================  =======================  =======================
+``desc_tdata``                      +231.4 / +231.5          +36.4 / +36.5
+``desc_tvalid``                     +221.6 / +221.7          +33.3 / +33.0
+``desc_tready``                     +176.4 / +175.7          +88.2 / +88.9
+``verdict_data``                    +94.8 / +94.7            +87.0 / +86.9
+``verdict_valid``                   +118.0 / +117.9          +115.8 / +115.7
+``rpt_tdata``                       +5.1 / +5.0              +54.0 / +53.7
+``rpt_tvalid``                      +28.0 / +27.9            +157.2 / +157.0
+``rpt_tready``                      +32.9 / +32.1            +22.8 / +22.9
+``tod_time``                        +2,178.4 / +2,178.4      +33.1 / +33.1
+``scan_in[7:0]``                    +452.8 / +452.4          +32.5 / +32.0
+``scan_out[7:0]``                   +515.4 / +515.6          +62.7 / +62.6
+``scan_in[8]``                      +2,611.0 / +2,611.0      +39.4 / +39.4
+``scan_out[8]``                     +2,556.1 / +2,556.1      +95.2 / +95.2
+``rst_core_n`` (bound)              +937.2 / +937.2          not checked
+``rst_tod_n`` (bound)               +409.2 / +409.2          not checked
+==================================  =======================  =======================
 
 The worst setup paths of ``desc_tready`` and of the verdict and report outputs
 start at the core reset synchronizer and pass the gate that clears each of
 them after its register (section 4). Any offset between the chip's launch or
 capture clock and the block's mean clock arrival adds to or takes from these
-figures one for one. The hold slack of ``rpt_tready`` and ``desc_tdata`` at FF
-leaves little room for a neighbour clocked earlier than the block.
+figures one for one, so the report bus leaves about 5 ps at SS for such an
+offset. The hold slack of ``rpt_tready`` at FF leaves little room for a
+neighbour clocked earlier than the block.
 
 3. Clocks
 =========
@@ -169,14 +167,18 @@ the block and are asynchronous to each other. The time of day crosses into
 specification, section 9), so the two clocks need no phase relation. The
 table below gives the periods of each mode.
 
-=============  ===================  ===================  =====================
-Clock          ``func``             ``shift``            Clock tree (run a1)
-=============  ===================  ===================  =====================
-``clk_core``   900 MHz (1.111 ns)   100 MHz (10 ns)      17,744 sinks,
+=============  ===================  ===================  ==========================
+Clock          ``func``             ``shift``            Clock tree (run r4, A / B)
+=============  ===================  ===================  ==========================
+``clk_core``   900 MHz (1.111 ns)   100 MHz (10 ns)      17,744 / 17,752 sinks,
                                                          350 clock gates
 ``clk_tod``    250 MHz (4.0 ns)     100 MHz (10 ns)      70 sinks,
                                                          1 clock gate
-=============  ===================  ===================  =====================
+=============  ===================  ===================  ==========================
+
+Sinks are the clock pins that the tree reaches, the macros' included;
+revision B adds the eight flip-flops of ``th`` (``make datasheet_figures``,
+run r5).
 
 In the shift mode the tester drives both clocks, and they need not be
 aligned. Each clock carries 30 ps of setup uncertainty and 8 ps of hold
@@ -196,28 +198,31 @@ with an insertion delay equal to the mean arrival below. The chip clock tree
 should reach the block's clock pin earlier than the neighbouring registers by
 that delay, so that both ends of every port path are clocked together.
 
-The table below gives the arrival of each clock at every corner. The mean and
-the port-register spread are those of the sign-off clocks check of run a1,
-taken over the registers on port paths. The earliest and latest sinks and the
-skew are from the final-stage clock report of run a1, over every sink with
-the macros' clock pins included.
+The table below gives the arrival of each clock at every corner on the
+layouts of release run r4, read with ``make datasheet_figures`` (run r5):
+the earliest and latest sink, with the macros' clock pins included, each
+midway between its early and late arrival, the skew between them, and the
+mean arrival of the registers, which the SDC helper takes for the port
+budgets. Revision B's ``clk_tod`` figures equal revision A's.
 
-=============  ======  ========  =========  ========  ========  =====================
-Clock          Corner  Earliest  Mean, ps   Latest    Skew, ps  Port registers from
-                       sink, ps             sink, ps            the mean, ps
-=============  ======  ========  =========  ========  ========  =====================
-``clk_core``   SS      336.4     373.7      405.8     69.5      26.1
-``clk_core``   TT      250.3     278.9      304.7     54.5      20.4
-``clk_core``   FF      201.3     224.8      247.8     46.4      16.7
-``clk_tod``    SS      120.4     129.5      130.9     10.5      1.4
-``clk_tod``    TT      89.4      95.4       96.5      7.1       1.1
-``clk_tod``    FF      71.8      76.0       77.0      5.2       1.0
-=============  ======  ========  =========  ========  ========  =====================
+=============  ======  ===============  ===============  ===============  =============
+Clock          Corner  Earliest, ps     Mean, ps         Latest, ps       Skew, ps
+                       (A / B)          (A / B)          (A / B)          (A / B)
+=============  ======  ===============  ===============  ===============  =============
+``clk_core``   SS      354.8 / 354.9    389.6 / 390.3    423.8 / 426.8    69.0 / 71.8
+``clk_core``   TT      263.4 / 263.5    291.3 / 291.8    315.7 / 317.2    52.3 / 53.8
+``clk_core``   FF      211.9 / 212.0    235.3 / 235.7    256.0 / 256.1    44.1 / 44.1
+``clk_tod``    SS      120.6            130.8            132.5            11.9
+``clk_tod``    TT      89.6             96.3             97.7             8.1
+``clk_tod``    FF      71.9             76.6             77.9             6.0
+=============  ======  ===============  ===============  ===============  =============
 
 The specification allows 80 ps of skew within ``clk_core`` at every corner,
 and the sign-off tool allows the port registers 5% of the period from the
-mean. The worst clock-pin slew at TT was 46.0 ps in run a1, against a limit
-of 60 ps. The shift mode uses the same tree and the same arrivals.
+mean; sign-off's clocks check passed both revisions in run r4. The worst
+clock-pin slew at TT was 42.1 ps in revision A and 43.3 ps in revision B
+(``make clock_report``, run r4), against a limit of 60 ps. The shift mode
+uses the same tree and the same arrivals.
 
 4. Resets
 =========
@@ -274,9 +279,10 @@ cycle is cleared by the reset and gives no verdict. A time-of-day reset
 changes no port except the time fields of later reports.
 
 With ``scan_mode`` high the three synchronizers are bypassed, and the raw
-resets reach the registers and the port gates without a clock edge. The
-shift-mode timing of run a1 shows paths from ``rst_core_n`` straight to the
-verdict and report outputs in that mode.
+resets reach the registers and the port gates without a clock edge. In
+run r4's shift-mode timing the worst output paths run from ``rst_core_n``
+straight to the verdict and report outputs (+3,388.8 ps at SS, to
+``verdict_data[14]``).
 
 5. Modes and scan
 =================
@@ -310,25 +316,29 @@ holds the ``clk_tod`` flip-flops. No chain mixes clocks, and none ends on a
 synchronizer's first stage. After the clock tree the flow orders the chains
 again by clock leaf (flow/scan_order.tcl), so that the flip-flops of each
 leaf net follow one another and a chain crosses from leaf to leaf only once
-per leaf. This keeps each chain's clock, count and length. Run a1 was built
-before this ordering, and its chains follow placement alone. The table below
-gives the chains of run a1.
+per leaf. This keeps each chain's clock, count and length. The table below
+gives the chains of both revisions in release run r4 (the flow's chain
+reports, ``4_cts_scan_chains.txt`` of revision A and
+``5_3_eco_scan_chains.txt`` of revision B). Revision B's eight flip-flops
+for ``th`` join chain 0.
 
-============  ============  ===================  ====================
-Chains        Clock         Flip-flops (run a1)  Data at ``scan_out``
-============  ============  ===================  ====================
-0, 2, 4, 6    clk_core      2,214 each           as shifted in
-1, 3, 5, 7    clk_core      2,215 each           inverted
-8             clk_tod       70                   as shifted in
-============  ============  ===================  ====================
+============  ============  ==========================  ====================
+Chains        Clock         Flip-flops, revision A / B  Data at ``scan_out``
+============  ============  ==========================  ====================
+0             clk_core      2,214 / 2,222               as shifted in
+2, 4, 6       clk_core      2,214 each                  as shifted in
+1, 3, 5, 7    clk_core      2,215 each                  inverted
+8             clk_tod       70                          as shifted in
+============  ============  ==========================  ====================
 
 ``SDFH`` has only an inverted output, so the data inverts at every stage of a
 chain. A bit loaded into the flip-flop at position ``k`` (1 at ``scan_in``)
 has been inverted ``k - 1`` times, and a chain of odd length delivers its
 stream inverted. The test program must take the chain order and lengths from
-the netlist of the revision that it tests. The scan shift check of run a1
-shifted patterns through all 9 chains (17,786 flip-flops) and saw every bit
-at ``scan_out``. No test patterns or fault coverage have been produced.
+the netlist of the revision that it tests. The scan shift check of run r4
+shifted patterns through all 9 chains of each revision (17,786 flip-flops
+in revision A, 17,794 in revision B) and saw every bit at ``scan_out``. No
+test patterns or fault coverage have been produced.
 
 5.3 Shift timing
 ----------------
@@ -337,17 +347,19 @@ In the shift mode every port has 30% of the 10 ns period as its budget, on its
 own clock and from the mean clock arrival. ``rst_tod_n``, ``scan_en`` and
 ``scan_mode`` are timed on both clocks. The time-of-day crossing keeps its
 functional bound of one ``clk_core`` period, because the tester's clocks need
-not be aligned. The worst shift-mode setup slack in run a1 was +963 ps at SS,
-on that crossing.
+not be aligned. In release run r4 (sign-off's slack check) the worst
+shift-mode setup slack is on that crossing, ``u_tod.snapshot[17]_reg`` to
+``time_of_day[17]_reg``, in both revisions. Shift-mode hold is met at every
+corner, the raw resets included, which the shift SDC times with a minimum
+input delay of 0.
 
-Shift-mode hold is open. Run a1 repaired hold with the functional constraints
-only, where the raw resets have no hold check, while the shift SDC times them
-with a zero minimum input delay. The raw resets miss hold to their
-synchronizers' first stages, to the time-valid register and to the time gate
-by 281.5 ps at SS, 214.4 ps at TT and 175.7 ps at FF. Until this is repaired,
-the tester must change the raw resets late enough after the clock edge to
-cover these misses. The scan input hold miss of section 2.3 and the functional
-hold misses at FF (section 10.2) apply in the shift mode too.
+=========  ==========================  ==========================
+Corner     Setup, ps (A / B)           Hold, ps (A / B)
+=========  ==========================  ==========================
+SS         +963.9 / +963.9             +28.0 / +29.3
+TT         +1,010.1 / +1,010.1         +18.2 / +18.0
+FF         +1,036.8 / +1,036.8         +8.7 / +6.6
+=========  ==========================  ==========================
 
 6. Power
 ========
@@ -548,9 +560,8 @@ in its configuration response, and revision B returns the value written.
 
 Revision B needs 50 ps of setup slack at SS on the restart-controlled loop
 endpoints of revision A. Run r4 leaves a worst slack of +54.6 ps over the
-110 such endpoints (``make restart_slack``; run r1: +73.4 ps; run a1: -0.3
-ps), and revision B keeps +55.8 ps with its restart term in place
-(``make restart_slack`` on run r4; run rb3: +67.6 ps).
+110 such endpoints, and revision B keeps +55.8 ps with its restart term in
+place (``make restart_slack``).
 
 10. Estimates and open items
 ============================
@@ -559,7 +570,8 @@ ps), and revision B keeps +55.8 ps with its restart term in place
 --------------
 
 The table below lists what the figures of this datasheet rest on that is not
-a full measurement, as stated by the documents and by the sign-off of run a1.
+a full measurement, as stated by the documents and by the sign-off of
+release run r4's layouts (read in run r5).
 
 ===================================  ============================================
 Item                                 Basis
@@ -574,9 +586,10 @@ Macro power                          Liberty power plus the assumed power of
 Power activity                       A simulation without cell delays, so glitch
                                      power is left out.
 DRC                                  The deck ran on 77 of the die's 384 windows.
-                                     55,808 markers in 17 rules that stock blocks
-                                     also break were not judged. The macros were
-                                     taken as their LEF pins.
+                                     57,682 markers (revision B: 57,815) in 18
+                                     rules that stock blocks also break were not
+                                     judged. The macros were taken as their LEF
+                                     pins.
 LVS                                  The kit has no LVS deck. The GDS's metal and
                                      vias were traced to the cells' pins, and no
                                      device was extracted.
@@ -585,32 +598,31 @@ Antenna                              The kit has no antenna rules, so antenna
 Parasitics                           One set of RC rules serves the slow and the
                                      fast corner.
 Equivalence                          Compared with ``scan_en`` and ``scan_mode``
-                                     at 0 only. 89 of 55,783 compare points rest
-                                     on 20,000 random cycles.
+                                     at 0 only. Against the RTL, 91 of 55,783
+                                     compare points of revision A rest on 20,000
+                                     random cycles. Revision B: section 10.2.
 Clock-domain crossings               Checked for structure only. The stability of
                                      the snapshot is left to the testbench.
-Clock skew                           Read from the final stage's SPEF. An
-                                     extraction in the check's own session read
-                                     100.2 ps at SS, and the difference was not
-                                     explained.
+Clock skew                           Read from the final stage's SPEF, as
+                                     sign-off reads it. A session that extracts
+                                     without reading a SPEF back times without
+                                     wire parasitics, which gave run a1's
+                                     100.2 ps at SS against 69.5 ps
+                                     (runs/l6_two_skew_figures.rst).
 ===================================  ============================================
 
 10.2 Open items
 ---------------
 
 The release run r4 (runs/r4_release.rst) passes every check of revision A
-(SIGNOFF PASS), as run r1 did; no row for revision A is left in
-signoff/pending. Its setup margin at SS is +5.1 ps, on the outputs from
-the core reset synchronizer to ``rpt_tdata``.
+(SIGNOFF PASS); no row for revision A is left in signoff/pending. Its
+setup margin at SS is +5.1 ps (revision B +5.0 ps), on the outputs from
+the core reset synchronizer to ``rpt_tdata`` (section 2.3).
 
-Revision B (run r4, as runs r1 and rb3 before it) is not signed off: its
-sign-off leaves only the equivalence check open, which leaves eleven
-registers of the tag hash undecided within its fixed SAT budget on this
-netlist (four on run r1's; a ``tool:`` row in signoff/pending; the own
-check ``make equiv_points`` proves them equal). Its layout change routes
-only the changed nets and those beside changed cells again (1,273 nets).
-
-Run a1's setup miss at SS, its hold misses at FF, its shift-mode hold misses
-on the raw resets and all but one of its 58 slew pins at SS are closed in
-run a3.
-
+Revision B (run r4) is not signed off: its sign-off leaves only the
+equivalence check open, which leaves eleven registers of the tag hash
+undecided within its fixed SAT budget on this netlist (a ``tool:`` row in
+signoff/pending). The own check ``make equiv_points`` takes those
+registers from the same sign-off run's report and proves their next
+states equal (run r5). Its layout change routes only the changed nets and
+those beside changed cells again (1,273 nets).

@@ -42,6 +42,8 @@ r3 A   c533e11  release, ECO failed    -2.2      -0.002    -5.8 FF    0         
 r3 As  c533e11  seeded, SIGNOFF PASS   +5.1      0.0       +8.7 FF    0         0      17,936     r3_release_attempt.rst
 r4 A   f8c3c63  release, SIGNOFF PASS  +5.1      0.0       +8.7 FF    0         0      17,936     r4_release.rst
 r4 B   f8c3c63  release, sign-off       +5.0      0.0       +6.6 FF    0         0      17,945     r4_release.rst
+r5 A   83c7b88  repeat, SIGNOFF PASS   +5.1      0.0       +8.7 FF    0         0      17,936     r5_equiv_points.rst
+r5 B   b0f3c70  repeat, sign-off       +5.0      0.0       +6.6 FF    0         0      17,945     r5_equiv_points.rst
 =====  =======  =====================  ========  ========  =========  ========  =====  =========  =========================
 
 The hold figures of runs b1, b2 and a1 are their worst in the func mode, at

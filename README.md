@@ -67,7 +67,7 @@ again, and runs r2 and r3, which stopped in revision A's ECO.
 | Bench coverage, lines and branches | 90% | 99.8% and 98.9% | 99.8% and 98.9% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff mutants |
 | ECO cells added or moved | at most 300 | | 87 added (with 20 repair buffers), 0 moved; 8 resized in place, 50 tie cells removed; 1,273 nets routed, 82,144 kept (run rb3: 102 added; run r1 routed every net) | `signoff/greenbrier_eco.toml` goal, frozen |
-| Equivalence to the RTL | proved (sign-off) | proved (signoff equiv) | 11 of 17,822 registers undecided by signoff equiv (`tool:` row; runs r1 and rb3: 4); proved by `make equiv_points` | signoff equiv, `make equiv_points` |
+| Equivalence to the RTL | proved (sign-off) | proved (signoff equiv) | not signed off: signoff equiv leaves 11 of 17,822 registers undecided (`tool:` row); `make equiv_points` proved those 11, taken from that sign-off's own report (run r5) | signoff equiv, `make equiv_points` |
 
 ## Status
 
@@ -92,14 +92,14 @@ post-route change routed beside the kept wiring:
   the 300-cell goal among them: 87 cells added, 0 moved) and `equiv` is
   open, as the `tool:` row of `signoff/pending` lists it: on this netlist
   the check leaves 11 of 17,822 registers' next states undecided
-  (u_lookup.p2_signature[0], [2], [4], [5], [10], [17], [19], [21], [25], [27] and [30], tag-hash XOR trees;
-  runs r1 and rb3: 4 others). The edit routed 1,273 nets beside 82,144
-  kept ones in the second of two sessions. Every own check and `_bad`
-  target on revision B's files behaved as it must, but the release run's
-  `make equiv_points` proved run r1's four registers, its default list,
-  not this run's eleven; run on this run's files with the eleven (after
-  the run, 9 min 31 s) it proved all eleven equal, and its default list
-  is now those eleven.
+  (u_lookup.p2_signature[0], [2], [4], [5], [10], [17], [19], [21], [25],
+  [27] and [30], tag-hash XOR trees). The edit routed 1,273 nets beside
+  82,144 kept ones in the second of two sessions. Every own check and `_bad`
+  target on revision B's files behaved as it must. Run r5 built both
+  layouts again at this commit's flow (same figures, sign-off's recorded
+  rows unchanged; runs/r5_equiv_points.rst): there `make equiv_points`
+  took the eleven registers from that sign-off run's own report and
+  proved their next states equal over 80 cone inputs.
 
 `make signoff` exited 0 after 5 h 31 min: sign-off's OPEN verdict exits 0
 when all that failed is on the pending list, and every own check passed.
@@ -109,14 +109,11 @@ stays not signed off until the check decides those registers.
 
 **Release 1.0, at commit 1000986 (run r1).** The first release run
 (runs/r1_release.rst) signed off revision A (SIGNOFF PASS, 27 checks)
-and left revision B's sign-off OPEN on the same `tool:` row. The check
-leaves 4 of 17,822 registers' next states undecided (u_lookup.p2_signature[2],
-[3], [5] and [31], tag-hash XOR trees) within its fixed budget of 50,000
-SAT conflicts a point, which `patience` does not raise; the own check
-`make equiv_points` stands in for it (it proves those four next states
-equal on the final and the resynthesized netlists with every flip-flop
-cut). Run r1's revision B routed every net again; its revision A's ECO
-swapped two cells in place and routed nothing.
+and left revision B's sign-off OPEN on the same `tool:` row, with 4 of
+17,822 registers' next states undecided on that netlist
+(u_lookup.p2_signature[2], [3], [5] and [31]). Run r1's revision B
+routed every net again; its revision A's ECO swapped two cells in place
+and routed nothing.
 
 **After release 1.0: revision B routes only the changed nets (commit
 f834990, run rb3).** `make signoff_b` at commit f834990, on run r1's
@@ -311,7 +308,10 @@ slew per corner, idle power, SLVT share, utilization, outline and pin
 sides, and the setup margin of the restart-controlled endpoints. For
 revision B, `make equiv_points` stands in for the registers that
 sign-off's equivalence check leaves undecided (the `tool:` row in
-`signoff/pending`). The SDC
+`signoff/pending`): it reads them from the report of the same sign-off
+run (`report.json` and `equiv/points.txt`, tied to the netlists by their
+hashes) and fails when that report is missing or lists another kind of
+point, so it covers whatever set a rebuilt netlist leaves open. The SDC
 sets no clock-path slew limit, so the clock slew is only reported.
 
 ## Tools
@@ -366,7 +366,8 @@ placement. Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make check` | floorplan and scan targets on the placed database |
 | `make checks`, `make checks_bad` | the project's own checks, and each one failing on a damaged input |
-| `make equiv_points`, `make equiv_points_bad` | revision B: the next states of the registers that sign-off's equiv leaves undecided, proved with every flop cut |
+| `make equiv_points`, `make equiv_points_bad` | revision B: the registers that revision B's sign-off run (`build/signoff_revb`, or `EQUIV_SIGNOFF`) lists as undecided in its equiv check, read from that run's `report.json` and `equiv/points.txt`, their next states proved with every flop cut; it fails without that report, on a report of other netlists or of another kind of point, and on three damaged inputs |
+| `make datasheet_figures` | port-group slack and clock arrivals at SS, TT and FF on a final database and its SPEF, for the integration datasheet (`FLOW_BUILD=build/revb` for revision B) |
 | `make route_markers` | the detailed router's first iteration alone on the global-route database, its markers read and drawn (`runs/route_markers.png`) |
 | `make picture`, `make final_picture` | the placement and final-layout pictures in `runs/` |
 
