@@ -69,15 +69,14 @@ REVB_RTL_FILES := $(addprefix $(REVB_SRC)/,$(RTL_FILES))
 
 $(REVB_RTL_FILES): $(REVB_SRC)/design.json ;
 
-$(REVB_SIGNATURES)/synth: $(REVB_RTL_FILES) $(REVB_DESIGN) flow/synth_read.tcl flow/synth.tcl $(FLOW_TCL) FORCE
+$(REVB_SIGNATURES)/synth: $(REVB_RTL_FILES) $(REVB_DESIGN) flow/synth_read.tcl flow/synth.tcl flow/synth.sh $(FLOW_TCL) FORCE
 	$(revb_signature)
 
 $(BUILD_REVB)/1_synth.v: $(REVB_SIGNATURES)/synth
 	@mkdir -p $(BUILD_REVB)/logs
 	FLOW_BUILD=$(BUILD_REVB) RTL_FILES="$(REVB_RTL_FILES)" \
 	  $(YOSYS) -q -c flow/synth_read.tcl -l $(BUILD_REVB)/logs/1_0_synth_read.log
-	FLOW_BUILD=$(BUILD_REVB) RTL_FILES="$(REVB_RTL_FILES)" YOSYS_MAX_THREADS=1 \
-	  $(YOSYS) -q -c flow/synth.tcl -l $(BUILD_REVB)/logs/1_synth.log
+	YOSYS=$(YOSYS) FLOW_HOME=$(FLOW_HOME) flow/synth.sh $(BUILD_REVB)
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(BUILD_REVB)/reports/1_synth_stat.txt
 
 revb_synth: $(BUILD_REVB)/1_synth.v

@@ -35,7 +35,7 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(SIGNATURES)/synth: $(RTL_FILES) design.json flow/synth_read.tcl flow/synth.tcl $(FLOW_TCL) FORCE
+$(SIGNATURES)/synth: $(RTL_FILES) design.json flow/synth_read.tcl flow/synth.tcl flow/synth.sh $(FLOW_TCL) FORCE
 	$(signature)
 $(SIGNATURES)/floorplan: $(SDC_FILES) flow/floorplan.tcl $(FLOW_TCL) FORCE
 	$(signature)
@@ -60,7 +60,7 @@ place:     $(FLOW_BUILD)/3_place.odb
 $(FLOW_BUILD)/1_synth.v: $(SIGNATURES)/synth
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(YOSYS) -q -c flow/synth_read.tcl -l $(FLOW_BUILD)/logs/1_0_synth_read.log
-	YOSYS_MAX_THREADS=1 $(YOSYS) -q -c flow/synth.tcl -l $(FLOW_BUILD)/logs/1_synth.log
+	YOSYS=$(YOSYS) FLOW_HOME=$(FLOW_HOME) flow/synth.sh $(FLOW_BUILD)
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(FLOW_BUILD)/reports/1_synth_stat.txt
 
 # ---------------------------------------------------------------------------

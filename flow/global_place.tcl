@@ -7,6 +7,80 @@ open_stage 2_floorplan.odb
 read_constraints $sdc_func
 set_flow_parasitics
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Core reset synchronizer
+# ---------------------------------------------------------------------------
+# Both stages stand fixed side by side in the row at core_reset_point
+# (config.tcl), on free sites, before the rest is placed around them.
+proc fixed_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc place_fixed_in_row {block inst x y} {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set site  [[$row getSite] getWidth]
+    set start [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    set boxes [fixed_boxes $block]
+    for {set step 0} {$step < 400} {incr step} {
+      set lx [expr {$start + $step * $site}]
+      set ly [$box yMin]
+      set ux [expr {$lx + $width}]
+      set uy [expr {$ly + $height}]
+      if {$ux > [$box xMax]} {
+        break
+      }
+      set free 1
+      foreach other $boxes {
+        lassign $other olx oly oux ouy
+        if {$lx < $oux && $olx < $ux && $ly < $ouy && $oly < $uy} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $lx $ly
+        $inst setPlacementStatus FIRM
+        return [list $lx $ly]
+      }
+    }
+    error "no free site for [$inst getName] in row [$row getName]"
+  }
+  error "no row at y $y for [$inst getName]"
+}
+
+set core [$block getCoreArea]
+lassign $core_reset_point fraction_x fraction_y
+set reset_x [expr {round([$core xMin] + $fraction_x * [$core dx])}]
+set reset_y [expr {round([$core yMin] + $fraction_y * [$core dy])}]
+foreach name $core_reset_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "core reset synchronizer: no cell $name"
+  }
+  lassign [place_fixed_in_row $block $inst $reset_x $reset_y] x y
+  puts [format "Core reset synchronizer: %s fixed at (%.3f, %.3f) um" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set reset_x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
@@ -19,8 +93,6 @@ global_placement -timing_driven -density $place_density
 # Spares stand on a small grid around the centre of their registers, each
 # input held by a tie cell of its own so that an ECO can free it alone.
 # They are marked dont_touch, so that repair neither sizes nor removes them.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
 set spare_count 0
 set untouchable {}

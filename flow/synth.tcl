@@ -19,8 +19,9 @@ foreach lib [concat $liberty_files [list $macro_liberty]] {
 # ---------------------------------------------------------------------------
 # Elaboration runs in a process of its own and hands over RTLIL: in one
 # session with the rest, the same RTL gave another netlist each run (run
-# r2's record). The make rule also pins Yosys's own thread pool to one
-# thread (YOSYS_MAX_THREADS=1), whose passes otherwise vary run to run.
+# r2's record). flow/synth.sh runs this script in a fixed folder and
+# environment and pins Yosys's own thread pool to one thread
+# (YOSYS_MAX_THREADS=1), whose passes otherwise vary run to run.
 read_rtlil $build_dir/1_0_rtl.il
 hierarchy -check -top $design
 

@@ -12,7 +12,11 @@ foreach lib [concat $liberty_files [list $macro_liberty]] {
   read_liberty -lib -overwrite $lib
 }
 
-set rtl_files [lmap file $::env(RTL_FILES) { file join $root_dir $file }]
+# Names relative to the checkout: the source attributes, and with them the
+# order in which later passes visit cells, then do not depend on where the
+# checkout lies.
+cd $root_dir
+set rtl_files $::env(RTL_FILES)
 read_slang -D SYNTHESIS --top $design --threads $thread_count \
   --ignore-assertions {*}$rtl_files
 setattr -unset init
