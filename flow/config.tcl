@@ -84,9 +84,8 @@ set south_orients        {R180 MX}
 
 # Pin sides, each as an edge and the span along it in fractions of the edge.
 # The report pins take the stretch of the north edge east of the context
-# macros, where their port buffers and gates can stand beneath them: over
-# 0.50 to 1.00 the pin placer put them above a context macro, and the gate
-# of a report bit stood up to 77 um from its pin (run r6's probe).
+# macros (x above 162 um), so that their port buffers and gates stand
+# beneath them, within the report port's 610 ps output delay.
 set pin_groups {
   desc      west   {0.00 0.66}  {desc_*}
   verdict   east   {0.35 0.65}  {verdict_*}
@@ -143,10 +142,10 @@ set sync_first_stage     *.stage1_reg
 # The core reset synchronizer's second stage roots the reset tree of every
 # clk_core register and, through the reset, gates desc_tready, verdict_valid
 # and the report port (rpt_tvalid, rpt_tdata), whose 610 ps output delay
-# leaves the least time. Global placement put it at the south-west corner
-# (run r6's probe: 246 um of wire and three buffers ahead of the report
-# gate), so both stages stand fixed at this point of the core, in
-# fractions of its width and height, before global placement.
+# leaves the least time. Both stages stand fixed at this point of the core,
+# in fractions of its width and height, placed before global placement:
+# at the centre the tree reaches every register and the reset reaches the
+# report gates in the north-east within that budget.
 set core_reset_cells     {u_core_reset.u_sync.stage1_reg u_core_reset.reset_n_sync_reg}
 set core_reset_point     {0.50 0.50}
 

@@ -4,14 +4,13 @@
 # ===========================================================================
 # Usage: flow/synth.sh BUILD_DIR (from the checkout's root)
 #
-# Yosys's mapped netlist depended on the checkout's path: two clones whose
-# paths differed in length gave two netlists from byte-equal RTLIL (insbuf
-# buffers on other wires of the scorer's carry trees), and with them two
-# layouts. The process's own allocations (its environment, working folder
-# and the paths in its Tcl variables) take other sizes there. This script
-# runs the process in a temporary folder of fixed length under /tmp, with
-# relative paths and only the variables that the script reads, and copies
-# the results back.
+# The mapped netlist, down to which wires insbuf's buffers take, follows
+# the Yosys process's own allocations, whose sizes include its environment,
+# its working folder and the paths in its Tcl variables. So the process
+# runs in a temporary folder of fixed length under /tmp, with relative
+# paths and only the variables that flow/synth.tcl reads, and the results
+# are copied back: the netlist then does not depend on where the checkout
+# lies or on the caller's environment.
 set -eu
 build=$1
 yosys=$(command -v "${YOSYS:-yosys}")
