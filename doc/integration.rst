@@ -24,8 +24,12 @@ edit on revision A's final database routed 1,273 nets. The measured
 figures of this datasheet are run r4's unless a table names another run;
 the port-group slack and clock arrivals, which sign-off does not list,
 were read with ``make datasheet_figures`` on the same layouts built again
-(run r5, runs/r5_equiv_points.rst). Floorplan, ports, pins and grid are
-those of every run since run a1. The main facts are given in the table
+(run r5, runs/r5_equiv_points.rst). This commit's flow builds another
+revision A layout (run r6, runs/r6_release.rst: report pins east of the
+context macros, section 2.1; setup at SS +30.6 ps on the report outputs;
+skew within ``clk_core`` at SS 106.8 ps, a miss), whose other figures
+were not read into this datasheet. Floorplan and grid are those of every
+run since run a1. The main facts are given in the table
 below.
 
 =========================  ======================================================
@@ -57,16 +61,16 @@ of one die edge. The functions of the ports are given in the interface
 specification (doc/interface.rst), section 1. The table below gives each
 interface's side and pin layer, the span that the floorplan allows (as a
 fraction of the core edge from its west or south end) and the span that the
-pin placer used in run a1 (pin centres, from the die origin).
+pin placer used in run r6 (pin centres, from the die origin).
 
 =============  =====================================  =====  =====  ============  =======================
-Interface      Ports                                  Side   Layer  Allowed       Run a1 (um)
+Interface      Ports                                  Side   Layer  Allowed       Run r6 (um)
 =============  =====================================  =====  =====  ============  =======================
 Descriptors    ``desc_tvalid``, ``desc_tready``,      west   M4     0 to 66%      y 65.580 to 101.388
                ``desc_tdata[255:0]``
 Verdicts       ``verdict_valid``,                     east   M4     35 to 65%     y 76.620 to 78.156
                ``verdict_data[15:0]``
-Reports        ``rpt_tvalid``, ``rpt_tready``,        north  M5     50 to 100%    x 115.116 to 139.788
+Reports        ``rpt_tvalid``, ``rpt_tready``,        north  M5     72 to 100%    x 164.748 to 189.420
                ``rpt_tdata[255:0]``
 Time of day    ``clk_tod``, ``rst_tod_n``,            south  M5     0 to 20%      x 41.004 to 47.244
                ``tod_time[63:0]``

@@ -267,6 +267,11 @@ Update loop                 centre band between the rows
 Verdict                     output register at the east edge
 Scorer and report queue     centre band east of the loop, output register under
                             the north pins
+Report pins                 north edge east of the context macros, so that the port
+                            buffers and gates stand beneath them
+Core reset synchronizer     fixed at the core's centre, the root of the reset tree,
+                            from where the reset reaches the report gates within the
+                            610 ps output budget
 Time of day                 south-west corner, beside its pins
 ==========================  ============================================================
 

@@ -44,9 +44,13 @@ r4 A   f8c3c63  release, SIGNOFF PASS  +5.1      0.0       +8.7 FF    0         
 r4 B   f8c3c63  release, sign-off       +5.0      0.0       +6.6 FF    0         0      17,945     r4_release.rst
 r5 A   83c7b88  repeat, SIGNOFF PASS   +5.1      0.0       +8.7 FF    0         0      17,936     r5_equiv_points.rst
 r5 B   b0f3c70  repeat, sign-off       +5.0      0.0       +6.6 FF    0         0      17,945     r5_equiv_points.rst
+r6 A   232d557  release, SIGNOFF PASS  +22.9     0.0       +6.7 FF    0         0                 r6_release.rst
 =====  =======  =====================  ========  ========  =========  ========  =====  =========  =========================
 
-The hold figures of runs b1, b2 and a1 are their worst in the func mode, at
+Row ``r6 A`` is revision A of this flow (report pins east of the context
+macros, core reset synchronizer at the centre); its sign-off passed and
+its own skew check missed at SS (106.8 ps); revision B was not built on
+it. The hold figures of runs b1, b2 and a1 are their worst in the func mode, at
 FF, and those of runs a2, a3, a6, a8 and a9 at SS; run r1's is its worst,
 at FF. Run r4 is the release run of release 1.1: ``make signoff`` on a
 clean clone of commit f8c3c63 built both revisions, each post-route

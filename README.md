@@ -13,10 +13,10 @@ implemented flat on ASAP7 with the team's own Yosys and OpenROAD Tcl flow.
 lookup green, arrival conversion yellow, profile table purple, time of day
 cyan, macros black. Grey cells lost their unit's name in flat synthesis.*
 
-![Final layout of greenbrier, run r4](runs/final.png)
+![Final layout of greenbrier, run r6](runs/final.png)
 
-*Final database of revision A from the release run r4 (revision A's
-current layout), same colours, fill and decap in grey.*
+*Final database of revision A from run r6, same colours, fill and
+decap in grey.*
 
 ## Revisions
 
@@ -36,31 +36,31 @@ of `build/greenbrier`, revision B's those of `build/revb`
 
 Each figure names the run that measured it (records in `runs/`). SRAM
 timing and power rest on the macro's typical-only view and are estimates.
-Both columns are those of the release run r4 (runs/r4_release.rst):
-`make signoff THREADS=8 RECORD=--record` on a clean clone of commit
-f8c3c63 with no build folder, in a bare environment, which built revision
-A to GDS, signed it off, ran the own checks, then made revision B's edit
-on that final database, routed the changed nets beside the kept wiring,
-signed and checked it, and recorded both sets of rows of
-`runs/signoff.csv`. The release runs before it were run r1 (release 1.0,
-commit 1000986; runs/r1_release.rst), whose revision B routed every net
-again, and runs r2 and r3, which stopped in revision A's ECO.
+Revision A's column is run r6's (runs/r6_release.rst): `make final
+THREADS=8` and then `make -j2 signoff_a signoff_b THREADS=4
+RECORD=--record` on a clean clone of commit 232d557 with no build folder,
+in a bare environment, which built revision A to GDS, signed it off, ran
+the own checks and recorded revision A's rows of `runs/signoff.csv`.
+Revision B has not been built on run r6's revision A (open item 1), so
+its column is that of release run r4 (runs/r4_release.rst, commit
+f8c3c63), made on run r4's revision A, a layout that this commit's flow
+no longer builds.
 
-| Target (specification) | Limit | Revision A, run r4 | Revision B, run r4 | Source |
+| Target (specification) | Limit | Revision A, run r6 | Revision B, run r4 (release 1.1) | Source |
 |---|---|---|---|---|
 | Throughput, descriptors per 1,000 cycles | at least 937 | 937.5 | 937.5 | signoff bench |
 | Verdict latency, cycles | at most 8 | 6 | 6 | signoff bench |
-| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +5.1 ps (TT +100.5, FF +149.5) | +5.0 ps (TT +99.1, FF +149.3) | signoff slack |
-| Hold, func and shift modes | 0 ps | +28.0 ps at SS, +18.2 TT, +8.7 FF | +29.3 ps at SS, +18.0 TT, +6.6 FF | signoff slack |
-| Setup on restart-controlled loop endpoints | at least 50 ps | +54.6 ps | +55.8 ps | `make restart_slack` |
-| Slew (Liberty limit) | 320 ps | met at every corner (worst 271.1 ps at SS) | met at every corner (worst 295.2 ps at FF) | signoff electrical |
-| Skew within clk_core | 80 ps | 69.0 ps SS, 52.3 TT, 44.1 FF | 71.8 ps SS, 53.8 TT, 44.1 FF | `make clock_report` |
-| Idle power over full load | at most 15% | 13.9% (2.555 of 18.354 mW, standard cells at TT) | 14.0% (2.569 of 18.378 mW) | `make idle_power` |
-| Static IR drop per rail | 3% | 1.45% (10.1 mV VSS; VDD 1.37%) | 1.45% (10.1 mV VSS; VDD 1.37%) | signoff ir |
-| Power on the workload | | 59.4 mW (macros 41.0 mW) | 59.4 mW (macros 41.0 mW) | signoff power |
-| SLVT share of cells | at most 32% | 5.2% (4,466 cells; 2 RVT cells, the rest LVT) | 5.3% (4,510 cells; 2 RVT cells, the rest LVT) | `make design_figures` |
-| Cells | planned 50,000, ceiling 100,000 | 78,391 synthesized, 85,823 placed after the ECO (and 5,282 taps) | 78,590 synthesized, 85,860 placed (and 5,282 taps) | signoff size, `make design_figures` |
-| Utilization at 1.5:1 | 54% | 52.8% of a 225.774 x 150.390 um core | 52.8% | `make design_figures` |
+| Setup at SS, 1.111 ns, routed and extracted | 0 ps | +22.9 ps; outputs +30.6 ps (TT +135.9, FF +192.4) | +5.0 ps (TT +99.1, FF +149.3) | signoff slack |
+| Hold, func and shift modes | 0 ps | +15.5 ps at SS, +18.5 TT, +6.7 FF | +29.3 ps at SS, +18.0 TT, +6.6 FF | signoff slack |
+| Setup on restart-controlled loop endpoints | at least 50 ps | +68.4 ps | +55.8 ps | `make restart_slack` |
+| Slew (Liberty limit) | 320 ps | met at every corner (worst 271.5 ps at FF) | met at every corner (worst 295.2 ps at FF) | signoff electrical |
+| Skew within clk_core | 80 ps | **missed: 106.8 ps SS** (listed in signoff/pending), 77.8 TT, 61.3 FF | 71.8 ps SS, 53.8 TT, 44.1 FF | `make clock_report` |
+| Idle power over full load | at most 15% | 13.8% (2.482 of 17.998 mW, standard cells at TT) | 14.0% (2.569 of 18.378 mW) | `make idle_power` |
+| Static IR drop per rail | 3% | 1.40% (9.8 mV VDD; VSS 1.37%) | 1.45% (10.1 mV VSS; VDD 1.37%) | signoff ir |
+| Power on the workload | | 59.0 mW | 59.4 mW (macros 41.0 mW) | signoff power |
+| SLVT share of cells | at most 32% | 4.4% | 5.3% (4,510 cells; 2 RVT cells, the rest LVT) | `make design_figures` |
+| Cells | planned 50,000, ceiling 100,000 | 78,391 synthesized (68,717 placed, buffers and ties aside, by sign-off's count) | 78,590 synthesized, 85,860 placed (and 5,282 taps) | signoff size, `make design_figures` |
+| Utilization at 1.5:1 | 54% | 52.6% of a 225.774 x 150.390 um core | 52.8% | `make design_figures` |
 | Pin sides | as specified | met | met | `make design_figures` |
 | Signals M1 to M7, power M8 and M9 | as specified | met, 0 routing violations | met, 0 routing violations | signoff routing |
 | DRC and LVS | clean | passed (DRC on 77 of 384 windows) | passed (DRC on 77 of 384 windows) | signoff drc and lvs |
@@ -71,41 +71,53 @@ again, and runs r2 and r3, which stopped in revision A's ECO.
 
 ## Status
 
-**Release 1.1, at commit f8c3c63 (run r4). Revision A is signed off;
-revision B is not: its sign-off leaves one item open, a `tool:` row.**
-The release run (`make signoff THREADS=8 RECORD=--record` on a clean
-clone of commit f8c3c63, empty build folder, bare environment; 5 h 31 min
-in all on this host) built both revisions to GDS in one command, each
-post-route change routed beside the kept wiring:
+**Revision A of this flow, run r6 (commit 232d557): SIGNOFF PASS, with
+one own check missed. Revision B is not built on it.** Run r6
+(runs/r6_release.rst) built revision A from a clean clone with no build
+folder, in a bare environment:
 
-- Revision A: `signoff run signoff/greenbrier.toml` printed SIGNOFF PASS,
-  27 checks passed (slack 36 of 36 and electrical 13 of 13 among them),
-  and every own check and each `_bad` target behaved as it must. Its
-  ECO (21 new or resized cells after 42 Vt swaps) routed 2,550 nets
-  beside 80,799 kept ones in the fourth of four sessions of
-  `flow/eco_sessions.sh`: the first three each stopped on a pin without
-  access point and handed its net to the next session. The lock check
-  was not applicable in the clone, which has no locked folder beside
-  it; `signoff lock` in the project's checkout printed LOCK PASS.
-- Revision B: `signoff run signoff/greenbrier_eco.toml` printed SIGNOFF
-  OPEN (not signed off): 27 checks passed (slack, electrical, frozen and
-  the 300-cell goal among them: 87 cells added, 0 moved) and `equiv` is
-  open, as the `tool:` row of `signoff/pending` lists it: on this netlist
-  the check leaves 11 of 17,822 registers' next states undecided
-  (u_lookup.p2_signature[0], [2], [4], [5], [10], [17], [19], [21], [25],
-  [27] and [30], tag-hash XOR trees). The edit routed 1,273 nets beside
-  82,144 kept ones in the second of two sessions. Every own check and `_bad`
-  target on revision B's files behaved as it must. Run r5 built both
-  layouts again at this commit's flow (same figures, sign-off's recorded
-  rows unchanged; runs/r5_equiv_points.rst): there `make equiv_points`
-  took the eleven registers from that sign-off run's own report and
-  proved their next states equal over 80 cone inputs.
+- `signoff run signoff/greenbrier.toml` printed SIGNOFF PASS, 27 checks
+  passed. The report outputs, which missed `output_setup` at SS by 6.6
+  ps on other machines at commit fe9bd3f, pass by +30.6 ps
+  (`u_core_reset.reset_n_sync_reg` to `rpt_tdata[144]`); the worst setup
+  path is +22.9 ps. The report pins now stand east of the context macros
+  and the core reset synchronizer is fixed at the core's centre.
+- The own check `clock_report` fails: skew within `clk_core` at SS is
+  106.8 ps against the specification's 80 ps (TT 77.8, FF 61.3). It is a
+  miss, listed in `signoff/pending` with its figure; its cause was not
+  read. Every other own check passed and each `_bad` target failed as it
+  must. `make signoff_a` exits 2 on this miss.
+- Revision B's edit on this revision A was killed for memory while it ran
+  beside revision A's sign-off, and was not run again in the session. At
+  this commit revision B has no layout and no sign-off; its column above
+  is release 1.1's.
 
-`make signoff` exited 0 after 5 h 31 min: sign-off's OPEN verdict exits 0
-when all that failed is on the pending list, and every own check passed.
-That exit status is therefore not a sign-off of revision B. The release
-goes ahead from these routed databases with that row open, and revision B
-stays not signed off until the check decides those registers.
+**Open items.**
+
+1. Revision B: not built on run r6's revision A; and on run r4's layout,
+   sign-off's `equiv` check leaves registers undecided (the `tool:` row
+   in `signoff/pending`), for which `make equiv_points` stands in.
+2. Skew within `clk_core` at SS: 106.8 ps, over the 80 ps limit
+   (revision A, run r6).
+3. The OpenROAD stages depend on their process's environment: in run r6,
+   detail placement on byte-equal inputs gave two cells another
+   orientation when the environment held one more variable, so a clean
+   checkout run in another environment can build another layout.
+   Synthesis does not: `flow/synth.sh` gives the same netlist at any
+   checkout path and from any calling environment (run r6's record), but
+   the netlist follows the text of `flow/synth.tcl` and `flow/config.tcl`,
+   comments included.
+4. `flow/eco_revb.tcl` reads the SDC before the SPEF (reporting only).
+5. `scripts/datasheet_figures.tcl` repeats 16 lines of
+   `scripts/clock_report.tcl`.
+6. Design review finding L7 was not done, and L8 is open.
+7. The integration datasheet's figures past section 2.1 are run r4's
+   (each names its run); they were not read again on run r6's layout.
+
+**Release 1.1, at commit f8c3c63 (run r4),** signed off revision A with
+setup at SS +5.1 ps on the report outputs, and left revision B OPEN on
+the `tool:` row (runs/r4_release.rst). Its flow is not this commit's: a
+clean checkout of it at another path builds another layout.
 
 **Release 1.0, at commit 1000986 (run r1).** The first release run
 (runs/r1_release.rst) signed off revision A (SIGNOFF PASS, 27 checks)
@@ -166,26 +178,6 @@ passing; a seeded build, not a release result). Since
 commit bd4b873 every restart of the ECO's routing runs in a new session
 (`flow/eco_sessions.sh`); release run r4 was the first run of the flow
 to take it.
-
-**Synthesis repeats (commit c73963e).** Two causes were found: the
-passes that Yosys runs on its own thread pool, and the one session of
-elaboration and synthesis together (with `read_slang` and Yosys both on
-one thread, three such runs still differed). Elaboration now writes RTLIL
-in a process of its own (`flow/synth_read.tcl`), and `flow/synth.tcl`
-reads it with `YOSYS_MAX_THREADS=1`: three runs of the synthesis target
-side by side gave byte-equal netlists, and two clean clones at paths as
-long as the release run's, in a bare environment, gave that run's netlist
-byte for byte. A clone at a path one character longer gave another one
-(same input RTLIL and log; the names and aliases differ from the
-generic synthesis on), so the netlist still depends on the length of the
-checkout's path (runs/r3_release_attempt.rst). Beside run r4 the
-difference was narrowed: from the same RTLIL the logs are equal to the
-end of ABC, and the two netlists differ only in the names and order of
-the 1,434 buffers that `insbuf` adds, which follow the order of the
-module's connections that the clean-up before it leaves; the logic is
-the same, the layout is not (runs/r4_release.rst). Synthesis was not
-changed, so that `make` at this commit builds the release's netlist in a
-checkout whose path is as long as run r4's (35 characters).
 
 **RTL freeze.** The RTL is frozen as of commit fb9f4eb, the last change to
 `rtl/`. Any later RTL change needs a reason from a report, a review finding
