@@ -136,6 +136,160 @@ if {[llength $collapsed] && "" ni $collapsed} {
 }
 
 # ---------------------------------------------------------------------------
+# Far registers
+# ---------------------------------------------------------------------------
+# The builder gives the few ungated registers no leaf buffers: each branch
+# buffer of the last level drives up to 16 of them directly, up to 57 um
+# away, and one gated leaf can reach as far. A register far from its driver
+# sees the long net's slew and wire, and the farthest became the latest
+# sink at the slow corner. Such a register moves to the nearest net of the
+# same gate's tree (or of the ungated tree) that drives registers, where
+# that net's driver is nearer by a margin; the nets of one tree's last
+# level arrive within a few ps of each other, so the move shortens only the
+# wire.
+set far_register 30
+set far_margin   10
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc tree_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The register clock pins of a net: dummy loads, buffers, gates and macros
+# aside.
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [tree_buffer $inst] || [[$inst getMaster] isBlock]
+        || [string match ICG* [[$inst getMaster] getName]]
+        || [string match clkload* [$inst getName]]} {
+      continue
+    }
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+proc distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc move_far_registers {clock far margin} {
+  set moved {}
+  set roots [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  while {[llength $roots]} {
+    set root  [lindex $roots 0]
+    set roots [lrange $roots 1 end]
+    set leaves {}
+    set todo   [list $root]
+    while {[llength $todo]} {
+      set net  [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      set branches 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          set output [$inst findITerm GCLK]
+        } elseif {[tree_buffer $inst]} {
+          set output [$inst findITerm Y]
+          incr branches
+        } else {
+          continue
+        }
+        if {[$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[tree_buffer $inst]} {
+          lappend todo [$output getNet]
+        } else {
+          lappend roots [$output getNet]
+        }
+      }
+      if {!$branches && [llength [register_pins $net]]} {
+        lappend leaves $net
+      }
+    }
+    set moves {}
+    foreach net $leaves {
+      foreach iterm [register_pins $net] {
+        set now [distance $iterm [net_driver $net]]
+        if {$now <= $far} {
+          continue
+        }
+        set best ""
+        set best_distance [expr {$now - $margin}]
+        foreach leaf $leaves {
+          set there [distance $iterm [net_driver $leaf]]
+          if {$there < $best_distance} {
+            set best $leaf
+            set best_distance $there
+          }
+        }
+        if {$best ne ""} {
+          lappend moves $iterm $best
+          lappend moved [format "%s %.1f to %.1f um" [[$iterm getInst] getName] $now $best_distance]
+        }
+      }
+    }
+    foreach {iterm net} $moves {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  return $moved
+}
+
+set moved [move_far_registers clk_core $far_register $far_margin]
+puts "Moved [llength $moved] far registers to nearer leaf nets"
+foreach line $moved {
+  puts "  $line"
+}
+
+# ---------------------------------------------------------------------------
+# Clock pin slew
+# ---------------------------------------------------------------------------
+# A clock pin can still see more slew than the specification's limit at the
+# typical corner. Such pins get a buffer of their own on each net, ahead of
+# the trims below, which count its delay. The guard leaves room for routing.
+set slew_guard  5
+set slew_buffer BUFx4_ASAP7_75t_L
+
+proc buffer_slow_sinks {limit buffer} {
+  sta::worst_slack_cmd max
+  set scene [list [sta::find_scene $::clock_slew_corner]]
+  set slow  {}
+  foreach pin [clock_sinks] {
+    set vertex [lindex [$pin vertices] 0]
+    if {[$vertex slew_scenes_string rise $scene max 0 1] > $limit} {
+      dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set index [llength [get_cells -quiet clock_slew_*]]
+  dict for {net pins} $slow {
+    insert_buffer -load_pins $pins -buffer_cell $buffer -buffer_name clock_slew_[incr index]
+  }
+  return [dict size $slow]
+}
+
+estimate_parasitics -placement
+set slew_fixes [buffer_slow_sinks [expr {$clock_slew_max - $slew_guard}] $slew_buffer]
+puts "Buffered $slew_fixes clock nets for slew"
+
+# ---------------------------------------------------------------------------
 # Macro clocks
 # ---------------------------------------------------------------------------
 # The builder balances the macros to the latest registers, with delay
@@ -160,15 +314,6 @@ proc slow_latencies {clock} {
     }
   }
   return $latencies
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 proc driver_latency {iterm} {
@@ -302,36 +447,6 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   }
 }
 puts "Removed [llength $collapsed] buffers of small gated groups, added $trim_count trim buffers"
-
-# ---------------------------------------------------------------------------
-# Clock pin slew
-# ---------------------------------------------------------------------------
-# A register that the builder hangs on an upper net of its tree, beside the
-# buffers of the next level, can see more slew than the specification's
-# limit at the typical corner. Such registers get a buffer of their own on
-# each net. The guard leaves room for routing.
-set slew_guard 5
-
-proc buffer_slow_sinks {limit buffer} {
-  sta::worst_slack_cmd max
-  set scene [list [sta::find_scene $::clock_slew_corner]]
-  set slow  {}
-  foreach pin [clock_sinks] {
-    set vertex [lindex [$pin vertices] 0]
-    if {[$vertex slew_scenes_string rise $scene max 0 1] > $limit} {
-      dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-  set index [llength [get_cells -quiet clock_slew_*]]
-  dict for {net pins} $slow {
-    insert_buffer -load_pins $pins -buffer_cell $buffer -buffer_name clock_slew_[incr index]
-  }
-  return [dict size $slow]
-}
-
-estimate_parasitics -placement
-set slew_fixes [buffer_slow_sinks [expr {$clock_slew_max - $slew_guard}] $trim_buffer]
-puts "Buffered $slew_fixes clock nets for slew"
 
 detailed_placement
 estimate_parasitics -placement
