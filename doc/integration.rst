@@ -15,22 +15,15 @@ register-file macros and returns a 16-bit verdict for every packet. It scores
 each stream's E-model R-factor and MOS and sends them on a 256-bit report
 bus.
 
-The block is one flat ASAP7 layout with a single supply. Its shipped
-layouts, of both revisions, are those of release run r4 (release 1.1:
-``make signoff`` on a clean checkout of commit f8c3c63,
-runs/r4_release.rst). Revision A's ECO there added or resized 21 cells
-after routing and routed 2,550 nets beside the kept wiring; revision B's
-edit on revision A's final database routed 1,273 nets. The measured
-figures of this datasheet are run r4's unless a table names another run;
-the port-group slack and clock arrivals, which sign-off does not list,
-were read with ``make datasheet_figures`` on the same layouts built again
-(run r5, runs/r5_equiv_points.rst). This commit's flow builds another
-revision A layout (run r6, runs/r6_release.rst: report pins east of the
-context macros, section 2.1; setup at SS +30.6 ps on the report outputs;
-skew within ``clk_core`` at SS 106.8 ps, a miss), whose other figures
-were not read into this datasheet. Floorplan and grid are those of every
-run since run a1. The main facts are given in the table
-below.
+The block is one flat ASAP7 layout with a single supply. The layouts
+described here are those of run r7 (``make signoff`` on a clean checkout
+of commit ecaa33b, runs/r7_release.rst). Revision A's ECO there added or
+resized 18 cells after routing and routed 2,364 nets beside the kept
+wiring. Revision B was not measured on run r7's layout, so its figures are
+not given. Every measured figure names the run that measured it. The
+port-group slack and clock arrivals, which sign-off does not list, were read
+from the final database and its SPEF with ``make datasheet_figures``. The
+main facts are given in the table below.
 
 =========================  ======================================================
 Item                       Value
@@ -39,15 +32,15 @@ Die                        230.094 x 154.710 um (35,598 um2), origin at the
                            south-west corner
 Core                       225.774 x 150.390 um, 2.16 um inside the die edge
                            on every side
-Contents (run r4)          85,823 standard cells, 5,282 taps and 14
+Contents (run r7, A)       85,453 standard cells, 5,282 taps and 14
                            ``fakeregfile_128x64`` macros
 Clocks                     ``clk_core`` and ``clk_tod``, asynchronous (section 3)
 Supply                     one domain, ``VDD`` and ``VSS``, pins on M9
 Corners                    SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 Layers used                M1 to M9 (section 7)
 Revision                   A, RTL frozen at commit fb9f4eb (section 9)
-Sign-off                   revision A: SIGNOFF PASS (run r4); revision B:
-                           not signed off, one tool item open (section 10)
+Sign-off                   revision A: SIGNOFF PASS (run r7); revision B:
+                           not signed off on run r7's layout (section 10)
 =========================  ======================================================
 
 2. Ports
@@ -61,10 +54,10 @@ of one die edge. The functions of the ports are given in the interface
 specification (doc/interface.rst), section 1. The table below gives each
 interface's side and pin layer, the span that the floorplan allows (as a
 fraction of the core edge from its west or south end) and the span that the
-pin placer used in run r6 (pin centres, from the die origin).
+pin placer used in run r7 (pin centres, from the die origin).
 
 =============  =====================================  =====  =====  ============  =======================
-Interface      Ports                                  Side   Layer  Allowed       Run r6 (um)
+Interface      Ports                                  Side   Layer  Allowed       Run r7 (um)
 =============  =====================================  =====  =====  ============  =======================
 Descriptors    ``desc_tvalid``, ``desc_tready``,      west   M4     0 to 66%      y 65.580 to 101.388
                ``desc_tdata[255:0]``
@@ -117,46 +110,47 @@ report budget is the widest because the report fabric sits across the die.
 Every input is driven in the constraints by ``BUFx4_ASAP7_75t_L`` (the clock
 inputs included). Every output is loaded with 4 fF, except the report
 outputs, which are loaded with 8 fF for the longer wire to the fabric. The
-flow puts a buffer between each port and the logic, and the sign-off of run
-r4 found no port that meets logic without one.
+flow puts a buffer between each port and the logic, and the sign-off of
+revision A in run r7 found no port that meets logic without one.
 
 2.3 Port slack
 --------------
 
 The table below gives the worst slack of each port group against the budgets
-above, on the extracted layouts of release run r4 in the functional mode,
-for revision A and revision B. Setup is worst at SS for every group. Hold is
-given at the corner where it is worst, FF for every group. The figures were
-read with ``make datasheet_figures`` (run r5, the same layouts built again:
-runs/r5_equiv_points.rst); the worst output, ``rpt_tdata``, is sign-off's
-worst output path of each revision (+5.1 and +5.0 ps).
+above, on revision A's extracted layout of run r7 in the functional mode,
+read with ``make datasheet_figures``. Setup is worst at SS for every group.
+Hold is given at the corner where it is worst, which is FF for every group
+but ``scan_in[7:0]``. The worst output, ``rpt_tdata``, is also sign-off's
+worst output path (+12.4 ps at SS). Revision B's port slack was not measured
+on run r7's layout.
 
-==================================  =======================  =======================
-Ports                               Setup at SS, ps (A / B)  Hold at FF, ps (A / B)
-==================================  =======================  =======================
-``desc_tdata``                      +231.4 / +231.5          +36.4 / +36.5
-``desc_tvalid``                     +221.6 / +221.7          +33.3 / +33.0
-``desc_tready``                     +176.4 / +175.7          +88.2 / +88.9
-``verdict_data``                    +94.8 / +94.7            +87.0 / +86.9
-``verdict_valid``                   +118.0 / +117.9          +115.8 / +115.7
-``rpt_tdata``                       +5.1 / +5.0              +54.0 / +53.7
-``rpt_tvalid``                      +28.0 / +27.9            +157.2 / +157.0
-``rpt_tready``                      +32.9 / +32.1            +22.8 / +22.9
-``tod_time``                        +2,178.4 / +2,178.4      +33.1 / +33.1
-``scan_in[7:0]``                    +452.8 / +452.4          +32.5 / +32.0
-``scan_out[7:0]``                   +515.4 / +515.6          +62.7 / +62.6
-``scan_in[8]``                      +2,611.0 / +2,611.0      +39.4 / +39.4
-``scan_out[8]``                     +2,556.1 / +2,556.1      +95.2 / +95.2
-``rst_core_n`` (bound)              +937.2 / +937.2          not checked
-``rst_tod_n`` (bound)               +409.2 / +409.2          not checked
-==================================  =======================  =======================
+==================================  ===============  ===============
+Ports                               Setup at SS, ps  Hold, ps
+==================================  ===============  ===============
+``desc_tdata``                      +326.0           +22.9 at FF
+``desc_tvalid``                     +207.8           +40.1 at FF
+``desc_tready``                     +287.4           +81.1 at FF
+``verdict_data``                    +187.3           +56.5 at FF
+``verdict_valid``                   +203.9           +117.2 at FF
+``rpt_tdata``                       +12.4            +53.6 at FF
+``rpt_tvalid``                      +30.6            +150.3 at FF
+``rpt_tready``                      +50.0            +17.3 at FF
+``tod_time``                        +2,180.4         +33.4 at FF
+``scan_in[7:0]``                    +468.5           +11.2 at SS
+``scan_out[7:0]``                   +530.1           +58.9 at FF
+``scan_in[8]``                      +2,621.0         +33.9 at FF
+``scan_out[8]``                     +2,545.8         +98.7 at FF
+``rst_core_n`` (bound)              +956.6           not checked
+``rst_tod_n`` (bound)               +397.2           not checked
+==================================  ===============  ===============
 
 The worst setup paths of ``desc_tready`` and of the verdict and report outputs
 start at the core reset synchronizer and pass the gate that clears each of
-them after its register (section 4). Any offset between the chip's launch or
-capture clock and the block's mean clock arrival adds to or takes from these
-figures one for one, so the report bus leaves about 5 ps at SS for such an
-offset. The hold slack of ``rpt_tready`` at FF leaves little room for a
+them after its register (section 4), as sign-off's timing at SS lists them.
+Any offset between the chip's launch or capture clock and the block's mean
+clock arrival adds to or takes from these figures one for one, so the report
+bus leaves about 12 ps at SS for such an offset. The hold slack of
+``scan_in[7:0]`` at SS and of ``rpt_tready`` at FF leaves little room for a
 neighbour clocked earlier than the block.
 
 3. Clocks
@@ -172,17 +166,18 @@ specification, section 9), so the two clocks need no phase relation. The
 table below gives the periods of each mode.
 
 =============  ===================  ===================  ==========================
-Clock          ``func``             ``shift``            Clock tree (run r4, A / B)
+Clock          ``func``             ``shift``            Clock tree (run r7, A)
 =============  ===================  ===================  ==========================
-``clk_core``   900 MHz (1.111 ns)   100 MHz (10 ns)      17,744 / 17,752 sinks,
+``clk_core``   900 MHz (1.111 ns)   100 MHz (10 ns)      17,744 sinks,
                                                          350 clock gates
 ``clk_tod``    250 MHz (4.0 ns)     100 MHz (10 ns)      70 sinks,
                                                          1 clock gate
 =============  ===================  ===================  ==========================
 
-Sinks are the clock pins that the tree reaches, the macros' included;
-revision B adds the eight flip-flops of ``th`` (``make datasheet_figures``,
-run r5).
+Sinks are the clock pins that the tree reaches, the macros' included
+(``make datasheet_figures``, run r7). Revision B adds the eight flip-flops
+of ``th`` to the sinks of ``clk_core``. Its tree was not measured on run
+r7's layout.
 
 In the shift mode the tester drives both clocks, and they need not be
 aligned. Each clock carries 30 ps of setup uncertainty and 8 ps of hold
@@ -202,31 +197,30 @@ with an insertion delay equal to the mean arrival below. The chip clock tree
 should reach the block's clock pin earlier than the neighbouring registers by
 that delay, so that both ends of every port path are clocked together.
 
-The table below gives the arrival of each clock at every corner on the
-layouts of release run r4, read with ``make datasheet_figures`` (run r5):
-the earliest and latest sink, with the macros' clock pins included, each
-midway between its early and late arrival, the skew between them, and the
-mean arrival of the registers, which the SDC helper takes for the port
-budgets. Revision B's ``clk_tod`` figures equal revision A's.
+The table below gives the arrival of each clock at every corner on
+revision A's layout of run r7, read with ``make datasheet_figures``: the
+earliest and latest sink, with the macros' clock pins included, each midway
+between its early and late arrival, the skew between them, and the mean
+arrival of the registers, which the SDC helper takes for the port budgets.
+Revision B's arrivals were not measured on run r7's layout.
 
-=============  ======  ===============  ===============  ===============  =============
-Clock          Corner  Earliest, ps     Mean, ps         Latest, ps       Skew, ps
-                       (A / B)          (A / B)          (A / B)          (A / B)
-=============  ======  ===============  ===============  ===============  =============
-``clk_core``   SS      354.8 / 354.9    389.6 / 390.3    423.8 / 426.8    69.0 / 71.8
-``clk_core``   TT      263.4 / 263.5    291.3 / 291.8    315.7 / 317.2    52.3 / 53.8
-``clk_core``   FF      211.9 / 212.0    235.3 / 235.7    256.0 / 256.1    44.1 / 44.1
-``clk_tod``    SS      120.6            130.8            132.5            11.9
-``clk_tod``    TT      89.6             96.3             97.7             8.1
-``clk_tod``    FF      71.9             76.6             77.9             6.0
-=============  ======  ===============  ===============  ===============  =============
+=============  ======  ============  ========  ==========  ========
+Clock          Corner  Earliest, ps  Mean, ps  Latest, ps  Skew, ps
+=============  ======  ============  ========  ==========  ========
+``clk_core``   SS      349.1         378.1     412.3       63.2
+``clk_core``   TT      259.0         282.2     307.8       48.8
+``clk_core``   FF      207.9         227.4     249.0       41.1
+``clk_tod``    SS      121.1         129.1     130.3       9.2
+``clk_tod``    TT      90.0          95.1      96.0        6.0
+``clk_tod``    FF      72.4          75.7      76.5        4.2
+=============  ======  ============  ========  ==========  ========
 
 The specification allows 80 ps of skew within ``clk_core`` at every corner,
 and the sign-off tool allows the port registers 5% of the period from the
-mean; sign-off's clocks check passed both revisions in run r4. The worst
-clock-pin slew at TT was 42.1 ps in revision A and 43.3 ps in revision B
-(``make clock_report``, run r4), against a limit of 60 ps. The shift mode
-uses the same tree and the same arrivals.
+mean. In run r7 the own clock report (``make clock_report``) gave revision
+A's skews as in the table above, and sign-off's clocks check passed. The
+worst clock-pin slew at TT was 47.7 ps, against sign-off's limit of 60 ps.
+The shift mode uses the same tree and the same arrivals.
 
 4. Resets
 =========
@@ -284,9 +278,9 @@ changes no port except the time fields of later reports.
 
 With ``scan_mode`` high the three synchronizers are bypassed, and the raw
 resets reach the registers and the port gates without a clock edge. In
-run r4's shift-mode timing the worst output paths run from ``rst_core_n``
-straight to the verdict and report outputs (+3,388.8 ps at SS, to
-``verdict_data[14]``).
+the shift-mode timing of revision A of run r7 the worst output paths run
+from ``rst_core_n`` straight to the report, verdict and ready outputs
+(+3,439.4 ps at SS, to ``rpt_tdata[143]``).
 
 5. Modes and scan
 =================
@@ -321,28 +315,26 @@ synchronizer's first stage. After the clock tree the flow orders the chains
 again by clock leaf (flow/scan_order.tcl), so that the flip-flops of each
 leaf net follow one another and a chain crosses from leaf to leaf only once
 per leaf. This keeps each chain's clock, count and length. The table below
-gives the chains of both revisions in release run r4 (the flow's chain
-reports, ``4_cts_scan_chains.txt`` of revision A and
-``5_3_eco_scan_chains.txt`` of revision B). Revision B's eight flip-flops
-for ``th`` join chain 0.
+gives the chains of revision A in run r7 (the flow's chain report
+``4_cts_scan_chains.txt``). Revision B's eight flip-flops for ``th`` join
+chain 0. Revision B's chains were not read on run r7's layout.
 
-============  ============  ==========================  ====================
-Chains        Clock         Flip-flops, revision A / B  Data at ``scan_out``
-============  ============  ==========================  ====================
-0             clk_core      2,214 / 2,222               as shifted in
-2, 4, 6       clk_core      2,214 each                  as shifted in
-1, 3, 5, 7    clk_core      2,215 each                  inverted
-8             clk_tod       70                          as shifted in
-============  ============  ==========================  ====================
+============  ============  ======================  ====================
+Chains        Clock         Flip-flops, revision A  Data at ``scan_out``
+============  ============  ======================  ====================
+0, 2, 4, 6    clk_core      2,214 each              as shifted in
+1, 3, 5, 7    clk_core      2,215 each              inverted
+8             clk_tod       70                      as shifted in
+============  ============  ======================  ====================
 
 ``SDFH`` has only an inverted output, so the data inverts at every stage of a
 chain. A bit loaded into the flip-flop at position ``k`` (1 at ``scan_in``)
 has been inverted ``k - 1`` times, and a chain of odd length delivers its
 stream inverted. The test program must take the chain order and lengths from
-the netlist of the revision that it tests. The scan shift check of run r4
-shifted patterns through all 9 chains of each revision (17,786 flip-flops
-in revision A, 17,794 in revision B) and saw every bit at ``scan_out``. No
-test patterns or fault coverage have been produced.
+the netlist of the revision that it tests. The scan shift check of run r7
+shifted patterns through all 9 chains of revision A (17,786 flip-flops) and
+saw every bit at ``scan_out``. No test patterns or fault coverage have been
+produced.
 
 5.3 Shift timing
 ----------------
@@ -351,19 +343,20 @@ In the shift mode every port has 30% of the 10 ns period as its budget, on its
 own clock and from the mean clock arrival. ``rst_tod_n``, ``scan_en`` and
 ``scan_mode`` are timed on both clocks. The time-of-day crossing keeps its
 functional bound of one ``clk_core`` period, because the tester's clocks need
-not be aligned. In release run r4 (sign-off's slack check) the worst
-shift-mode setup slack is on that crossing, ``u_tod.snapshot[17]_reg`` to
-``time_of_day[17]_reg``, in both revisions. Shift-mode hold is met at every
-corner, the raw resets included, which the shift SDC times with a minimum
-input delay of 0.
+not be aligned. The table below gives the worst shift-mode slack of
+revision A in run r7 (sign-off's slack check). The worst setup slack is on
+that crossing, ``u_tod.snapshot[10]_reg`` to ``time_of_day[10]_reg``, at
+every corner. Shift-mode hold is met at every corner, the raw resets
+included, which the shift SDC times with a minimum input delay of 0.
+Revision B's shift-mode slack was not measured on run r7's layout.
 
-=========  ==========================  ==========================
-Corner     Setup, ps (A / B)           Hold, ps (A / B)
-=========  ==========================  ==========================
-SS         +963.9 / +963.9             +28.0 / +29.3
-TT         +1,010.1 / +1,010.1         +18.2 / +18.0
-FF         +1,036.8 / +1,036.8         +8.7 / +6.6
-=========  ==========================  ==========================
+=========  ==========  ========
+Corner     Setup, ps   Hold, ps
+=========  ==========  ========
+SS         +950.4      +11.2
+TT         +1,002.5    +14.8
+FF         +1,030.7    +4.3
+=========  ==========  ========
 
 6. Power
 ========
@@ -411,30 +404,29 @@ stand at x = 6.210 to 227.610 um and the ``VSS`` straps at x = 3.510 to
 
 The specification assumes that each macro draws 1.5 mW beyond its Liberty
 power, and the grid was sized for the two together. The table below gives
-the power and static IR drop of run a1 and of revision A in the release
-run r4 (sign-off power and IR checks, on the bench's workload test at TT,
-with both clocks at their functional periods).
+the power and static IR drop of revision A in run r7 (sign-off's power and
+IR checks, on the bench's workload test at TT, with both clocks at their
+functional periods) and the idle power of its standard cells (``make
+idle_power``). Revision B's power was not measured on run r7's layout.
 
-===================================  ======================================  ==============================
-Figure                               Run a1                                  Run r4, revision A
-===================================  ======================================  ==============================
-Total power on the workload          59.0 mW                                 59.4 mW
-Macros (Liberty and assumed power)   41.0 mW                                 41.0 mW
-Clock network                        6.0 mW                                  6.0 mW
-Leakage                              2.0 mW                                  2.0 mW
-Static IR drop, ``VSS``              1.42% (9.95 mV), limit 3%               1.45% (10.1 mV)
-Static IR drop, ``VDD``              1.38% (9.64 mV)                         1.37% (9.61 mV)
-Idle power, standard cells           2.209 mW, 14.6% of 15.130 mW            2.555 mW, 13.9% of 18.354 mW
-                                     at full load (``make idle_power``),
-                                     limit 15%
-===================================  ======================================  ==============================
+===================================  ===================================  ==========
+Figure                               Run r7, revision A                   Limit
+===================================  ===================================  ==========
+Total power on the workload          59.0 mW
+Macros (Liberty and assumed power)   41.0 mW
+Clock network                        5.9 mW
+Leakage                              2.0 mW
+Static IR drop, ``VSS``              1.37% (9.60 mV)                      3%
+Static IR drop, ``VDD``              1.40% (9.79 mV)                      3%
+Idle power, standard cells           2.475 mW, 13.8% of 17.961 mW         15%
+                                     at full load
+===================================  ===================================  ==========
 
 The macro figures rest on the register file's typical-only Liberty and on
 the assumed power, so the total power and the IR drop are estimates.
 The activity came from a simulation without cell delays, so glitch power is
-left out. Run a1's idle-power figure came from an extraction in the
-check's own session; since the fix of design review finding L6 the check
-reads the final stage's SPEF, which sign-off reads too (run r4's figure).
+left out. The idle-power check reads the final stage's SPEF, as sign-off
+does.
 
 7. Keep-outs and layers
 =======================
@@ -521,16 +513,13 @@ models and the checks made on them are given in doc/handoff_views.rst.
 9. Revisions
 ============
 
-Revision A is frozen and built (run r4). Revision B is the functional ECO,
+Revision A is frozen and built (run r7). Revision B is the functional ECO,
 which defines bits 31:24 of the control register as a dropout threshold
-(interface specification, section 12). Its layout is that of release run
-r4 (commit f8c3c63, on run r4's revision A): the edit on revision A's
-final database with only the changed nets and those beside changed cells
-routed again (1,273 nets; 82,144 keep their wiring), then the timing ECO
-in place (runs/r4_release.rst). Run rb3 made it the same way on run r1's
-revision A; release run r1's revision B routed every net again
-(runs/r1_release.rst). The
-table below gives how the two differ.
+(interface specification, section 12). The flow builds its layout on
+revision A's final database. The edit routes again only the changed nets
+and those beside changed cells, and a timing ECO in place follows. Run
+r7's revision B was not measured, so this datasheet gives no figure of its
+layout. The table below gives how the two revisions differ.
 
 =============================  ====================================  ========================================
 Item                           Revision A                            Revision B
@@ -547,15 +536,12 @@ Layout change                                                        at most 300
 =============================  ====================================  ========================================
 
 Both revisions have the same footprint, pins and port budgets, so the chip
-floorplan and constraints serve either: revision B's LEF abstract (``make
-handoff_b``, run r4) equals revision A's (run r4) but for the header lines
-that name its source, and sign-off's ``[frozen]`` check found ports, pins,
-pin order and outline unchanged. The hand-off SDCs of the two differ only in
-the flip-flop clock pin to which the port budgets are referred, the
-register nearest the mean clock arrival, which differs between the two
-revisions' extractions (compared line by line on run r4's
-views, with the reference pins and header lines taken out). An
-integrator selects a
+floorplan and constraints serve either. Sign-off's ``[frozen]`` check
+compares revision B's ports, pins, pin order and outline with revision
+A's. The hand-off SDC of each revision refers the port budgets to the
+flip-flop clock pin nearest its own mean clock arrival, which can differ
+between the two extractions. On run r7's layouts neither that check nor a
+comparison of the two revisions' views was read. An integrator selects a
 revision by taking its own set of GDS, netlists, SPEF, Liberty and scan chain
 order. Because revision B adds flip-flops to the chains, the test program must
 match the revision. Software can tell the revisions apart by writing a value
@@ -563,9 +549,10 @@ other than 0 to bits 31:24 of the control register. Revision A returns 0 there
 in its configuration response, and revision B returns the value written.
 
 Revision B needs 50 ps of setup slack at SS on the restart-controlled loop
-endpoints of revision A. Run r4 leaves a worst slack of +54.6 ps over the
-110 such endpoints, and revision B keeps +55.8 ps with its restart term in
-place (``make restart_slack``).
+endpoints of revision A. Run r7 leaves a worst slack of +74.7 ps over the
+110 such endpoints of revision A (``make restart_slack``). Revision B's
+slack there, with its restart term in place, was not measured on run r7's
+layout.
 
 10. Estimates and open items
 ============================
@@ -575,7 +562,7 @@ place (``make restart_slack``).
 
 The table below lists what the figures of this datasheet rest on that is not
 a full measurement, as stated by the documents and by the sign-off of
-release run r4's layouts (read in run r5).
+revision A in run r7.
 
 ===================================  ============================================
 Item                                 Basis
@@ -590,10 +577,9 @@ Macro power                          Liberty power plus the assumed power of
 Power activity                       A simulation without cell delays, so glitch
                                      power is left out.
 DRC                                  The deck ran on 77 of the die's 384 windows.
-                                     57,682 markers (revision B: 57,815) in 18
-                                     rules that stock blocks also break were not
-                                     judged. The macros were taken as their LEF
-                                     pins.
+                                     58,656 markers in 17 rules that stock
+                                     blocks also break were not judged. The
+                                     macros were taken as their LEF pins.
 LVS                                  The kit has no LVS deck. The GDS's metal and
                                      vias were traced to the cells' pins, and no
                                      device was extracted.
@@ -610,23 +596,25 @@ Clock-domain crossings               Checked for structure only. The stability o
 Clock skew                           Read from the final stage's SPEF, as
                                      sign-off reads it. A session that extracts
                                      without reading a SPEF back times without
-                                     wire parasitics, which gave run a1's
-                                     100.2 ps at SS against 69.5 ps
+                                     wire parasitics and gives another skew
                                      (runs/l6_two_skew_figures.rst).
 ===================================  ============================================
 
 10.2 Open items
 ---------------
 
-The release run r4 (runs/r4_release.rst) passes every check of revision A
-(SIGNOFF PASS); no row for revision A is left in signoff/pending. Its
-setup margin at SS is +5.1 ps (revision B +5.0 ps), on the outputs from
-the core reset synchronizer to ``rpt_tdata`` (section 2.3).
+Revision A of run r7 (runs/r7_release.rst) passes sign-off (SIGNOFF
+PASS, with 27 checks passed and the rest not applicable). No row for
+revision A is left in signoff/pending. Its setup margin at SS is +7.2 ps on the register path
+from ``u_ctx_path.p5_ahead_reg`` to ``request[61]_reg`` and +12.4 ps at
+the outputs, on the paths from the core reset synchronizer to
+``rpt_tdata`` (section 2.3). Its worst hold slack is +4.3 ps at FF, from
+``time_of_day[14]_reg`` to the scan input of the first stage of
+``u_tod_core_reset``.
 
-Revision B (run r4) is not signed off: its sign-off leaves only the
-equivalence check open, which leaves eleven registers of the tag hash
-undecided within its fixed SAT budget on this netlist (a ``tool:`` row in
-signoff/pending). The own check ``make equiv_points`` takes those
+Revision B has no sign-off on run r7's layout. Its equivalence check is
+listed in signoff/pending as a ``tool:`` row, because the check leaves
+registers of the tag hash undecided within its fixed SAT budget on
+revision B's netlist. The own check ``make equiv_points`` takes those
 registers from the same sign-off run's report and proves their next
-states equal (run r5). Its layout change routes only the changed nets and
-those beside changed cells again (1,273 nets).
+states equal.

@@ -19,8 +19,8 @@ verdict per packet to the capture filter and sends E-model scores on a
 
 The block is one flat ASAP7 design, clocked by ``clk_core`` at 900 MHz at
 the SS corner (0.63 V, 100 C). It holds 14 ``fakeregfile_128x64`` macros
-and, in revision A of release run r4, 78,391 synthesized standard cells,
-85,823 once placed with the ECO's cells (50,000 was the planned figure).
+and, in revision A of run r7, 78,391 synthesized standard cells,
+85,453 once placed with the ECO's cells (50,000 was the planned figure).
 It is implemented flat because every unit lies on one pipeline whose
 critical loop sits among the context macros, and a partition boundary would
 cut that pipeline.

@@ -45,18 +45,22 @@ r4 B   f8c3c63  release, sign-off       +5.0      0.0       +6.6 FF    0        
 r5 A   83c7b88  repeat, SIGNOFF PASS   +5.1      0.0       +8.7 FF    0         0      17,936     r5_equiv_points.rst
 r5 B   b0f3c70  repeat, sign-off       +5.0      0.0       +6.6 FF    0         0      17,945     r5_equiv_points.rst
 r6 A   232d557  release, SIGNOFF PASS  +22.9     0.0       +6.7 FF    0         0                 r6_release.rst
+r7 A   ecaa33b  release, SIGNOFF PASS  +7.2      0.0       +4.3 FF    0         0                 r7_release.rst
 =====  =======  =====================  ========  ========  =========  ========  =====  =========  =========================
 
 Row ``r6 A`` is revision A of this flow (report pins east of the context
 macros, core reset synchronizer at the centre); its sign-off passed and
 its own skew check missed at SS (106.8 ps); revision B was not built on
-it. The hold figures of runs b1, b2 and a1 are their worst in the func mode, at
+it. Row ``r7 A`` is revision A with the clock tree's far registers moved
+to nearer leaves; its sign-off and every own check passed (skew at SS
+63.2 ps), and revision B had not been built on it when it was recorded.
+The hold figures of runs b1, b2 and a1 are their worst in the func mode, at
 FF, and those of runs a2, a3, a6, a8 and a9 at SS; run r1's is its worst,
 at FF. Run r4 is the release run of release 1.1: ``make signoff`` on a
 clean clone of commit f8c3c63 built both revisions, each post-route
 change routed beside the kept wiring and each restart of that routing in
-a new session; its rows ``r4 A`` and ``r4 B`` are the two revisions'
-layouts now, and their hold figures are their worst, at FF. Run r4
+a new session; its rows ``r4 A`` and ``r4 B`` are layouts that this flow no longer
+builds, and their hold figures are their worst, at FF. Run r4
 repeated run r3 byte for byte up to the routed database, and its revision
 A ECO database is that of row ``r3 As``. Run r1 was the release run of
 release 1.0: ``make signoff`` on a clean clone of
